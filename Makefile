@@ -96,6 +96,9 @@ flow-script-tests:
 	! $(PYTHON) scripts/loop_slack.py tests/cases/loop_slack_negative.txt
 	$(PYTHON) scripts/clock_report.py --self-test
 	! $(PYTHON) scripts/clock_report.py --dump tests/cases/clock_report_negative.txt
+	$(PYTHON) scripts/spare_cells.py --self-test
+	$(PYTHON) scripts/revision_margin.py --self-test
+	$(PYTHON) scripts/decap_report.py --self-test --work $(FLOW_BUILD)/decap_report/self_test
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -155,10 +158,11 @@ $(FLOW_VIEWS)/$(DESIGN).v: $(FINAL).v
 COMMITTED_VIEWS := $(addprefix $(DESIGN),.lef _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib _func.sdc _shift.sdc)
 
 .PHONY: views-update view-check
-views-update: $(addprefix $(FLOW_VIEWS)/,$(COMMITTED_VIEWS))
+views-update: $(addprefix $(FLOW_VIEWS)/,$(COMMITTED_VIEWS)) $(FINAL).def
 	mkdir -p views
-	cp $^ views/
+	cp $(filter $(FLOW_VIEWS)/%,$^) views/
 	$(PYTHON) scripts/pin_table.py --lef views/$(DESIGN).lef --out doc/integration_pins.rst
+	$(PYTHON) scripts/spare_cells.py table --def $(FINAL).def --out doc/integration_spares.rst
 
 # the views read back at the top: a wrapper around the block, timed at its port budgets at both corners
 VIEW_CHECK_OUT := $(FLOW_BUILD)/view_check
@@ -243,10 +247,35 @@ own-checks: $(FINAL).odb $(FINAL).v $(VIEWS)
 	$(MAKE) clock-report CLOCK_REPORT_ODB=$(FINAL).odb CLOCK_REPORT_SPEF="slow=$(FLOW_VIEWS)/$(DESIGN)_slow.spef fast=$(FLOW_VIEWS)/$(DESIGN)_fast.spef"
 	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL).v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL).v
+	$(MAKE) final-constraints decap-report revision-margin
+
+# constraint check on the finished layout, spares in
+.PHONY: final-constraints decap-report
+final-constraints: $(FLOW_BUILD)/8_finish.odb
+	env FLOW_STAGE=8_finish FLOW_MODE=func $(OPENROAD) flow/$(DESIGN)/check.tcl
+	env FLOW_STAGE=8_finish FLOW_MODE=shift $(OPENROAD) flow/$(DESIGN)/check.tcl
+
+# the kit's cell liberty on sign-off's parasitics, worst path of each kind against +0.05 ns setup and +0.02 ns hold
+REVISION_MARGIN_SPEF := $(addprefix $(SIGNOFF_OUT)/$(DESIGN)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+.PHONY: revision-margin
+revision-margin: $(FINAL).odb $(REVISION_MARGIN_SPEF)
+	$(PYTHON) scripts/revision_margin.py --self-test
+	$(PYTHON) scripts/revision_margin.py --odb $(FINAL).odb --parasitics $(SIGNOFF_OUT)/$(DESIGN)/parasitics \
+	  --work $(FLOW_BUILD)/revision_margin --out $(FLOW_BUILD)/reports/revision_margin.txt
+
+# decap count, share of the free area and capacitance against the switched capacitance of sign-off's workload
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/$(DESIGN)/report.json
+decap-report: $(FINAL).def
+	$(PYTHON) scripts/decap_report.py --self-test --work $(FLOW_BUILD)/decap_report/self_test
+	$(PYTHON) scripts/decap_report.py --def $(FINAL).def \
+	  --power-mw $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SIGNOFF_REPORT)) \
+	  --work $(FLOW_BUILD)/decap_report --out $(FLOW_BUILD)/reports/decap_report.txt
 
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run
 SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL).odb $(FINAL).gds $(FINAL).v synth $(VIEWS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff: signoff-run own-checks
+# own checks after the sign-off run, whose parasitics and figures they read
+signoff: signoff-run
+	$(MAKE) own-checks

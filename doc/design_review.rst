@@ -111,3 +111,56 @@ and the test or run that covers it. Bench runs are named by their ``+test`` argu
      - medium
      - k and the slot travel with every START, and the core uses only those values.
      - Bench run ``core_reset`` (a window after the core reset solves with the K in CONFIG).
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (decap cells, spare cells and margin on both cell-library revisions) was reviewed
+before the flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Decap cells placed after the clock stage are deleted by the ECO stage's ``remove_fillers``, because the
+       kit declares them CLASS CORE SPACER, and the finish stage refills with plain spacers. Dropping
+       ``remove_fillers`` instead leaves the ECO's buffers no free sites.
+     - high
+     - Decap cells go in at the route stage after global routing and antenna repair, before detailed routing,
+       and are LOCKED. Each ECO legalization deletes the decap cells around new or resized cells and puts back
+       every one whose sites stayed free.
+     - ``make decap-report`` (own checks of ``make signoff``) counts them by master on the final layout against
+       half of the free area.
+   * - H-2
+     - Spare cells placed before global placement reach CI's placement run: a flop clock tied to 0 is an
+       unclocked register, the floorplan check wants every flop to be a scan flop on a clock root, the clock
+       stage moves every clock gate, and a dont_touch spare flop stops the tree builder.
+     - high
+     - Sites reserved before global placement, cells created after the clock stage, plain flops, no spare clock
+       gate, one tie cell per input, the prefix ``spare_`` left out by name in the own checks, spares outside
+       the chains.
+     - CI's placement run and floorplan check, ``make final-constraints``, the floorplan check and the scan
+       shift check on the final layout, and every sign-off check of the release run.
+   * - H-3
+     - A registered ``tap_ready`` either writes an accepted word twice or withdraws a stalled one.
+     - high
+     - ``tap_ready`` is not registered, and the RTL is unchanged.
+     - The locked testbench's stall runs, in the release run's ``bench`` and ``gatesim``.
+   * - H-4
+     - The mutant score is 26 of 30 against a bar of 26, so one new survivor of an RTL change fails the release.
+     - high
+     - Layout fixes only. No RTL change was needed.
+     - ``mutants`` in the release run and in CI, on the unchanged RTL.
+   * - H-5
+     - The offset between the two library revisions differs by path, so neither revision's figure predicts
+       the other.
+     - medium
+     - Sign-off setup no worse than +0.229 ns and hold at least +0.03 ns; the kit's revision measured on
+       sign-off's parasitics for each path kind, with bars of +0.05 ns setup and +0.02 ns hold.
+     - ``make revision-margin`` (own checks of ``make signoff``), with a self-test.

@@ -122,9 +122,13 @@ Every input that reaches a gate has an ``sg13g2_antennanp`` diode beside that ga
 gate tolerates only 109 to 181 um of minimum-width wire under the kit's area ratio of 200. The abstract gives
 each such pin its gate area (ANTENNAGATEAREA) and the diode's 2.0154 um2 (ANTENNADIFFAREA), and each output the
 diffusion of its driver. The 36 AHB-Lite inputs that the block does not read connect to nothing inside and
-carry no antenna data, and the nine outputs tied to a constant carry the diffusion of their tie cell. The
-block's own wire from a pin to its gates (29 um on average, 218 um at most on ``scan_en``) is not given as
-ANTENNAPARTIALMETALAREA, because the diode covers it.
+carry no antenna data, and the nine outputs tied to a constant carry the diffusion of their tie cell. Every
+pin with a cell behind it also carries the metal and cut areas of its net inside the block, layer by layer, as
+ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA, so that the top can check the block's wire on that pin
+together with its own. The block's wire from a pin to its gates is 29 um long on average and 218 um at most
+(``scan_en``). The metal area takes in the wire segments, the router's minimum-area patches, the via pads and
+the pin shape. Because each shape is summed on its own, metal where two of them overlap is counted twice, which
+makes the figures slightly high and errs on the safe side.
 
 .. list-table:: Antenna data of some pins
    :header-rows: 1
@@ -341,6 +345,96 @@ synchronizer is bypassed. Both inputs are 0 in functional mode. The chains were 
 
 The tester and the chip's test access take a quarter of the 40 ns shift period on each side of the block.
 
+Spare cells
+-----------
+
+Spare cells are placed in clusters over the logic band, so that a later metal-only change can find gates and
+flip-flops close to the logic it repairs. A cluster contains spares of the eight kinds below and one tie cell
+(``sg13g2_tielo``) for every spare input. Spares are named ``spare_c<NN>_<kind><n>`` and
+their tie cells ``spare_c<NN>_tie<n>``, where NN is the two-digit cluster number counted from 00. All of them are
+FIXED in the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Function
+     - Tied inputs
+     - Open outputs
+   * - inv
+     - ``sg13g2_inv_2``
+     - inverter
+     - A
+     - Y
+   * - buf
+     - ``sg13g2_buf_2``
+     - buffer
+     - A
+     - X
+   * - nand2
+     - ``sg13g2_nand2_1``
+     - 2-input NAND
+     - A, B
+     - Y
+   * - nor2
+     - ``sg13g2_nor2_1``
+     - 2-input NOR
+     - A, B
+     - Y
+   * - aoi21
+     - ``sg13g2_a21oi_1``
+     - AND-OR-invert
+     - A1, A2, B1
+     - Y
+   * - oai21
+     - ``sg13g2_o21ai_1``
+     - OR-AND-invert
+     - A1, A2, B1
+     - Y
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - 2:1 multiplexer
+     - A0, A1, S
+     - X
+   * - dff
+     - ``sg13g2_dfrbp_1``
+     - D flip-flop with active-low asynchronous reset
+     - D, RESET_B (low)
+     - Q, Q_N
+
+Each input has a tie cell of its own, because a tied net that may not be buffered must stay under the kit's
+fanout limit of 8, and because a change can then take one input over without disturbing any other spare. The
+flip-flops are the exception: their clock pins hang on the nearest leaf of the ``clk_core`` tree that stays
+within the fanout limit, because a metal-only change cannot add a balanced clock branch, and because sign-off
+counts a register with a tied clock as unclocked. Their data input is tied low and their reset held asserted
+(``RESET_B`` low), so a spare flip-flop never changes state. Outputs are left open. A change that uses a spare
+flip-flop connects its data input and its reset, and must check which branch of the tree (free-running or
+gated) clocks it.
+
+The spares are part of the final netlist and of LVS. They are outside the scan chains. The spare flip-flops
+are plain flops and are not counted in the chain lengths above, so logic built from spares is not covered by
+scan. Because every spare data input is a constant, no spare is on a timed path.
+
+The nearest spares of each kind to a point of the block are listed by ``scripts/spare_cells.py``. The point is
+given in um from the block's lower left corner, as in the pin table, and the script reads the final DEF, for
+example::
+
+   python3 scripts/spare_cells.py nearest --def build/flow/final/tusk_eq.def --x 1320 --y 330 --count 3
+
+For every kind it prints the nearest spares (two unless ``--count`` is given) with instance name, master,
+cell centre and Manhattan distance. The kind is taken from the master, not from the name. The script stops
+with exit status 1 on a point outside the die, on a layout without spares or without any spare of one kind,
+on a COMPONENTS entry that it cannot read, and on a spare whose master is not one of those above or does not
+match its name.
+
+The clusters of the final layout are listed below with the centre and bounding box of their cell outlines,
+the number of spares of each kind and the number of tie cells.
+
+.. include:: integration_spares.rst
+
+The table is written by ``scripts/spare_cells.py table`` from the final DEF.
+
 Known misses
 ------------
 
@@ -354,10 +448,10 @@ Known misses
    * - The later sections' crosstalk taps come out shrunk
      - -0.026 to -0.040 against -0.125 for x0 = r0 + 0.25 t1 (limit 0.03)
    * - The flow, the views and the view check read the kit's cell Liberty (revision 0.1.4), while sign-off
-       reads the copy in OpenROAD-flow-scripts' platform (revision 0.1.3). On the same layout and sign-off's
-       own SPEF, the worst setup slack at the slow corner is 0.011 ns with the kit's cells and 0.080 ns with
-       the platform's (clean-checkout sign-off run of 0f35b75), so the views are the more pessimistic
-     - 0.069 ns of setup at the slow corner
+       reads the copy in OpenROAD-flow-scripts' platform (revision 0.1.3). The kit's cells read less slack on
+       every kind of path, by an amount that depends on the kind (table below), so the views are the more
+       pessimistic
+     - worst setup +0.001 against +0.229 ns (slow), worst hold +0.014 against +0.025 ns (fast)
    * - The model's input hold slack reads more than the block's
      - up to 0.058 ns (slow) and 0.015 ns (fast) at a single input
    * - Output ports are compared with the block without derates only. With the top's 5% derate the model reads
@@ -365,3 +459,78 @@ Known misses
      - 2.761 against 2.710 ns
    * - ``rst_core_n`` is left out of the view check, and its arcs are nominal
      - 
+
+The offsets below were measured by ``scripts/revision_margin.py --compare`` on the release 1.0 database and
+its sign-off SPEF. Each is the worst slack of one kind of path with the kit's cells minus that with the
+platform's, in the functional mode. The shift mode gives the same figures apart from its port budgets, which are
+the AHB-Lite paths there. With the platform's cells the script reads the same worst setup and hold slack as the
+release 1.0 sign-off run in every mode and corner that its record lists. Note that the worst path of a kind is
+not always the same path under both revisions (the port budgets in setup at the slow corner, for example), so
+such a figure is not the offset of one path.
+
+.. list-table:: Kit's revision minus platform's, worst slack by kind (ns)
+   :header-rows: 1
+
+   * - Kind
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - register
+     - -0.234
+     - -0.171
+     - -0.153
+     - -0.040
+     - -0.040
+     - -0.023
+   * - port budget
+     - -0.178
+     - -0.148
+     - -0.114
+     - -0.034
+     - -0.043
+     - -0.039
+   * - macro input
+     - -0.291
+     - -0.218
+     - -0.180
+     - -0.029
+     - -0.021
+     - -0.011
+   * - macro read
+     - -0.024
+     - -0.019
+     - -0.015
+     - -0.003
+     - -0.005
+     - -0.015
+   * - divider loop
+     - -0.238
+     - -0.188
+     - -0.152
+     - -0.018
+     - -0.013
+     - -0.009
+   * - divider
+     - -0.255
+     - -0.183
+     - -0.140
+     - -0.035
+     - -0.027
+     - -0.018
+   * - clock gate
+     - -0.123
+     - -0.089
+     - -0.077
+     - -0.026
+     - -0.018
+     - -0.013
+   * - crossing
+     - -0.013
+     - -0.010
+     - -0.007
+     - none
+     - none
+     - none

@@ -575,6 +575,70 @@ the west edge beside its pins. A synchronizer's first stage is always followed b
 chain ends on a flop with an asynchronous reset, so that ``scan_out`` is known after reset in functional mode. No
 chain changes clock, so none needs a lockup latch.
 
+Spare cells
+-----------
+
+Fifty clusters of spare cells sit on a grid of 18 by 4 points over the core, at a pitch of 145.9 um in x and
+159.7 um in y, where a cluster's box keeps 25 um from every macro. Each cluster is 35.52 um by 15.12 um (four rows)
+and holds 18 spares, each followed by one ``sg13g2_tielo`` for every input but a flip-flop's clock. The 900 spares are 2% of the logic
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Per cluster
+     - Typical use in a metal-only change
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 3
+     - a missing inversion, or drive for a longer new wire
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - a repeater, or a hold delay
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 3
+     - an added qualifying term
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+     - an added disabling term
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 2
+     - a term added to an enable or a next-state equation
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 2
+     - the same, in the other polarity
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 2
+     - a select between two existing values, or a hold path for a register
+   * - D flip-flop with reset
+     - ``sg13g2_dfrbp_1``
+     - 2
+     - an added state bit or a pipeline stage
+
+Most late fixes change one enable or select equation, so two-input gates and the three-input AND-OR forms are
+the most numerous. Every kind has at least two members in each cluster, so that a change can take one without
+leaving the area empty of that kind. The flip-flops are plain ones, because a spare is never stitched into a scan
+chain.
+
+Their sites are reserved as hard placement blockages before global placement, and the cells are created on them
+at the end of the clock stage, so that neither scan stitching, the placement of the clock gates nor the tree
+builder sees them. Every input has a tie cell of its own, the flip-flops' data inputs and resets are tied low,
+and the outputs are left open. A spare flip-flop's clock comes from the nearest ``clk_core`` leaf with room
+under the fanout limit of 8. Sign-off counts a register whose clock is tied as unclocked, and has no entry for
+spare cells, so the plan's tied clock was not kept. A clocked spare is also the more useful one, because a
+metal-only change cannot add a balanced clock branch. The spares and their tie nets are dont_touch, so no later repair buffers or removes them.
+The names begin with ``spare_``, and the constraint check, the flop, scan and clock-domain counts of the floorplan
+check and the clock stage's list of clock gates leave that prefix out. The floorplan check holds each spare to its
+planned site and master.
+
 Accuracy
 --------
 

@@ -53,7 +53,7 @@ foreach name {
   channel_max_width pin_layer_vertical pin_layer_horizontal pins_north pins_south pins_west pins_mid_west
   pin_pitch supply_pins strap_top_layer strap_band_layer macro_supply_layer signal_layers unused_layers
   flop_pattern scan_cell_pattern scan_enable_port scan_enable_pin scan_chains scan_chains_by_clock
-  scan_chain_ends_forbidden clock_gate_cell buffer_pattern
+  scan_chain_ends_forbidden clock_gate_cell buffer_pattern spare_prefix
 } {
   lappend settings $name [text [set ::$name]]
 }
@@ -132,10 +132,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare clusters as the flow plans them, their reservations and their cells
+source $::env(CHECK_FLOW)
+set plan [flow_spare_plan]
+set planned_boxes {}
+set planned_cells {}
+foreach cluster $plan {
+  lappend planned_boxes [lindex $cluster 1]
+  foreach cell [lindex $cluster 2] {
+    dict set planned_cells [lindex $cell 0] [lrange $cell 1 3]
+  }
+}
+set spare_cells 0
+set spare_misplaced {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  if {![string match $::spare_prefix* $name]} continue
+  incr spare_cells
+  set found [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $planned_cells $name] || [dict get $planned_cells $name] ne $found
+      || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend spare_misplaced [text $name]
+  }
+}
+
 # blockages
 set blockages {}
 foreach blockage [$block getBlockages] {
-  lappend blockages [json::write object box [box [$blockage getBBox]] soft [expr {[$blockage isSoft] ? "true" : "false"}]]
+  set b [$blockage getBBox]
+  set spare [expr {[list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] in $planned_boxes ? "true" : "false"}]
+  lappend blockages [json::write object box [box $b] soft [expr {[$blockage isSoft] ? "true" : "false"}] spare $spare]
 }
 
 # pins
@@ -210,6 +236,7 @@ set domains {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match $flop_pattern $master]} continue
+  if {[string match $spare_prefix* [plain [$inst getName]]]} continue
   incr flops
   if {[string match $scan_cell_pattern $master]} {
     incr scan_flops
@@ -264,7 +291,9 @@ puts $facts [json::write object \
   grid_layers [json::write object {*}$grid_layers] \
   flops $flops scan_flops $scan_flops plain_flops [json::write array {*}$plain_flops] \
   scan_enable_misses $enable_misses clock_domains [json::write object {*}$domain_json] \
-  chain_ends [json::write object {*}$chain_ends]]
+  chain_ends [json::write object {*}$chain_ends] \
+  spare_clusters [llength $plan] spare_cells_planned [dict size $planned_cells] spare_cells $spare_cells \
+  spare_misplaced [json::write array {*}[lrange $spare_misplaced 0 4]] spare_misplaced_count [llength $spare_misplaced]]
 close $facts
 """
 
@@ -275,7 +304,9 @@ def dump_facts(odb, setup):
         output = os.path.join(folder, "facts.json")
         with open(script, "w") as target:
             target.write(DUMP_TCL)
-        environment = dict(os.environ, CHECK_ODB=odb, CHECK_SETUP=setup, CHECK_OUT=output)
+        environment = dict(os.environ, CHECK_ODB=odb, CHECK_SETUP=setup, CHECK_OUT=output,
+                           CHECK_FLOW=os.path.join(ROOT, "flow/lib/flow.tcl"), FLOW_DESIGN="tusk_eq",
+                           FLOW_BUILD=folder)
         result = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", script],
                                 env=environment, capture_output=True, text=True, timeout=900)
         if result.returncode != 0 or not os.path.exists(output):
@@ -435,8 +466,23 @@ def check(facts, floorplan, report, legalized=True):
             channels += 1
             covered = any(box[0] <= left[2] + 1e-6 and box[2] >= right[0] - 1e-6 for box in soft)
             report.check(covered, "keepouts", "no soft blockage over the %.2f um channel at x %.2f" % (gap, left[2]))
-    report.check(all(blockage["soft"] for blockage in facts["blockages"]), "keepouts",
-                 "a placement blockage is hard")
+    report.check(all(blockage["soft"] or blockage.get("spare") for blockage in facts["blockages"]), "keepouts",
+                 "a hard placement blockage that is not a spare reservation")
+
+    # spare clusters: sites reserved until the clock stage, then the planned cells on them
+    reserved = sum(1 for blockage in facts["blockages"] if blockage.get("spare") and not blockage["soft"])
+    report.check(facts["spare_clusters"] > 0, "spares", "no spare cluster planned")
+    if facts["spare_cells"] == 0:
+        report.check(reserved == facts["spare_clusters"], "spares", "%d of %d spare clusters reserved"
+                     % (reserved, facts["spare_clusters"]))
+        notes.append("%d spare clusters reserved" % reserved)
+    else:
+        report.check(facts["spare_cells"] == facts["spare_cells_planned"], "spares", "%d spare and tie cells of %d planned"
+                     % (facts["spare_cells"], facts["spare_cells_planned"]))
+        report.check(facts["spare_misplaced_count"] == 0, "spares", "%d spare cells off their planned site, such as %s"
+                     % (facts["spare_misplaced_count"], ", ".join(facts["spare_misplaced"])))
+        report.check(reserved == 0, "spares", "%d spare reservations left" % reserved)
+        notes.append("%d spare and tie cells in %d clusters" % (facts["spare_cells"], facts["spare_clusters"]))
     notes.append("%d macros, %d channels under soft blockages" % (len(macros), channels))
 
     # pins: sides, windows and layers
@@ -554,7 +600,7 @@ def example_facts():
         "unused_layers": "TopMetal2", "flop_pattern": "sg13g2_*df*", "scan_cell_pattern": "sg13g2_sdf*",
         "scan_enable_port": "scan_en", "scan_enable_pin": "SCE", "scan_chains": "2",
         "scan_chains_by_clock": "clk_core 1 clk_fabric 1", "scan_chain_ends_forbidden": "*.first_stage*",
-        "clock_gate_cell": "sg13g2_slgcp_1", "buffer_pattern": "sg13g2_buf_*",
+        "clock_gate_cell": "sg13g2_slgcp_1", "buffer_pattern": "sg13g2_buf_*", "spare_prefix": "spare_",
     }
 
     def macro(name, box, orient, face):
@@ -571,7 +617,7 @@ def example_facts():
                    macro("u_b.u_ram", [350, 150, 500, 190], "R0", "south"),
                    macro("u_c.u_ram", [100, 10, 400, 50], "MX", "north")],
         "halo_intrusions": 0, "halo_intruders": [],
-        "blockages": [{"box": [300, 140, 350, 190], "soft": True}],
+        "blockages": [{"box": [300, 140, 350, 190], "soft": True, "spare": False}],
         "pins": [pin("cap_valid", [60, 199, 60.2, 200], "Metal2"),
                  pin("tap_ready", [700, 0, 700.2, 1], "Metal2"),
                  pin("clk_core", [0, 100, 1, 100.2], "Metal3"),
@@ -584,6 +630,8 @@ def example_facts():
         "clock_domains": {"clk_core": 20, "clk_fabric": 10},
         "chain_ends": {"scan_out[0]": {"instance": None, "master": None},
                        "scan_out[1]": {"instance": None, "master": None}},
+        "spare_clusters": 2, "spare_cells_planned": 40, "spare_cells": 40, "spare_misplaced": [],
+        "spare_misplaced_count": 0,
     }
     floorplan = {"core_utilization": 0.53, "capture_window_um": [50, 80], "tap_window_um": [650, 750]}
     return facts, floorplan
@@ -603,6 +651,11 @@ FAULTS = [
     ("macro off the grid", lambda f, p: f["macros"][1].update(box=[350.002, 150, 500.002, 190])),
     ("grid on TopMetal2", lambda f, p: f["grid_layers"]["VDD"].append("TopMetal2")),
     ("plain flop left", lambda f, p: f.update(scan_flops=29, plain_flops=["u_x.q"])),
+    ("hard blockage", lambda f, p: f["blockages"].append({"box": [600, 60, 620, 80], "soft": False, "spare": False})),
+    ("spare cell missing", lambda f, p: f.update(spare_cells=39)),
+    ("spare cell moved", lambda f, p: f.update(spare_misplaced=["spare_c00_inv1"], spare_misplaced_count=1)),
+    ("spare reservation left", lambda f, p: f["blockages"].append({"box": [600, 60, 620, 80], "soft": False, "spare": True})),
+    ("spare cluster not reserved", lambda f, p: f.update(spare_cells=0)),
     ("chain ends on a first stage", lambda f, p: f["chain_ends"]["scan_out[0]"].update(
         instance="u_cdc.u_sync.first_stage$_DFF_PN0_", master="sg13g2_sdfrbpq_1")),
 ]

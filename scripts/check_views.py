@@ -52,7 +52,8 @@ def read_lef(path):
                 continue
             if words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": None, "use": None, "gate": 0.0, "diff": 0.0, "boxes": []}
+                pins[pin] = {"direction": None, "use": None, "gate": 0.0, "diff": 0.0, "boxes": [],
+                             "metal": [], "cut": []}
                 layer = None
             elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
@@ -64,6 +65,11 @@ def read_lef(path):
                 pins[pin]["gate"] += float(words[1])
             elif pin and words[0] == "ANTENNADIFFAREA":
                 pins[pin]["diff"] += float(words[1])
+            elif pin and words[0] in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA"):
+                if len(words) != 5 or words[2] != "LAYER" or words[4] != ";":
+                    raise ValueError("%s: unreadable line in pin %s: %s" % (path, pin, line.strip()))
+                kind = "metal" if words[0] == "ANTENNAPARTIALMETALAREA" else "cut"
+                pins[pin][kind].append((words[3], float(words[1])))
             elif pin and words[0] == "LAYER":
                 layer = words[1]
             elif pin and words[0] == "RECT":
@@ -217,6 +223,11 @@ def worst(ports, direction, side, skip=()):
     return min(values) if values else math.inf
 
 
+# the block routes signals on Metal1 to Metal5
+METAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+CUT_LAYERS = ("Via1", "Via2", "Via3", "Via4")
+
+
 def check_pins(lef_pins, liberty, mode, check):
     signal = {name for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     modelled = {name for name, pin in liberty.items() if name not in ("VDD", "VSS")}
@@ -249,6 +260,27 @@ def check_pins(lef_pins, liberty, mode, check):
             else:
                 check.require(lef["gate"] > 0, "input %s has no ANTENNAGATEAREA" % name)
                 check.require(lef["diff"] > 0, "input %s reaches a gate %.4f um2 with no diode" % (name, lef["gate"]))
+        check_partial_areas(name, lef, check)
+
+
+def check_partial_areas(name, lef, check):
+    """A pin that reaches a cell has a routed net, whose own wire the top adds to its wire at that pin."""
+    metal, cut = dict(lef["metal"]), dict(lef["cut"])
+    for kind, pairs, layers in (("METAL", lef["metal"], METAL_LAYERS), ("CUT", lef["cut"], CUT_LAYERS)):
+        check.require(len({layer for layer, area in pairs}) == len(pairs),
+                      "%s gives ANTENNAPARTIAL%sAREA twice on one layer" % (name, kind))
+        for layer, area in pairs:
+            check.require(layer in layers, "%s has ANTENNAPARTIAL%sAREA on %s" % (name, kind, layer))
+            check.require(math.isfinite(area) and area > 0, "%s has ANTENNAPARTIAL%sAREA %s on %s"
+                          % (name, kind, area, layer))
+    if lef["gate"] > 0 or lef["diff"] > 0:
+        pin_layers = sorted({layer for layer, box in lef["boxes"]})
+        for layer in pin_layers:
+            check.require(layer in metal, "%s has no ANTENNAPARTIALMETALAREA on its pin layer %s" % (name, layer))
+        check.require(len(metal) < 2 or cut, "%s has wire on %s but no ANTENNAPARTIALCUTAREA"
+                      % (name, ", ".join(sorted(metal))))
+    else:
+        check.require(not metal and not cut, "%s reaches no cell but has partial antenna areas" % name)
 
 
 def arc_summary(liberty, check):
@@ -269,6 +301,11 @@ def check_views(views, reports, work, mode, corners, check, block_cache=None):
     if not check.require(os.path.exists(lef_path), "no abstract %s" % lef_path):
         return
     lef_pins = read_lef(lef_path)
+    partial = {name: sum(area for layer, area in pin["metal"]) for name, pin in lef_pins.items() if pin["metal"]}
+    if partial:
+        largest = max(partial, key=partial.get)
+        check.note("abstract: %d pins carry partial metal areas, %.4f to %.4f um2 (%s)"
+                   % (len(partial), min(partial.values()), partial[largest], largest))
     write_wrapper(lef_pins, os.path.join(work, DESIGN + "_wrapper.v"))
     sdc = os.path.join(views, "%s_%s.sdc" % (DESIGN, mode))
     if not check.require(os.path.exists(sdc), "no hand-off constraints %s" % sdc):
@@ -406,6 +443,19 @@ def drop_antenna(folder, corner):
         target.write("\n".join(lines))
 
 
+def drop_partial_metal(folder, corner):
+    path = os.path.join(folder, DESIGN + ".lef")
+    with open(path) as source:
+        lines = source.read().split("\n")
+    start = lines.index("  PIN tap_valid")
+    end = lines.index("  END tap_valid")
+    kept = [line for line in lines[start:end] if "ANTENNAPARTIALMETALAREA" not in line]
+    assert len(kept) < end - start
+    lines[start:end] = kept
+    with open(path, "w") as target:
+        target.write("\n".join(lines))
+
+
 def rename_reference(folder, corner):
     path = os.path.join(folder, "%s_func.sdc" % DESIGN)
     with open(path) as source:
@@ -421,6 +471,7 @@ FAULTS = [
     ("setup arc of cap_valid scaled by 1.2", scale_setup_arc, "cap_valid setup slack"),
     ("clock-to-output arc of tap_valid 0.2 ns late", delay_output_arc, "tap_valid setup slack"),
     ("LEF pin cap_valid without antenna data", drop_antenna, "cap_valid has no ANTENNAGATEAREA"),
+    ("LEF pin tap_valid without its partial metal", drop_partial_metal, "tap_valid has no ANTENNAPARTIALMETALAREA"),
     ("constraints naming a missing register pin", rename_reference, "read with"),
 ]
 

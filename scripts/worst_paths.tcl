@@ -4,11 +4,32 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/flo
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
 set timing_corners [list $corner]
-flow_read_liberty
+
+# PATHS_LIBERTY=platform reads sign-off's revision of the cell liberty, the OpenROAD-flow-scripts platform copy.
+# The macros stay on the kit's liberty in both cases, because the platform has no 256x16 or 256x32 model.
+set liberty [expr {[info exists ::env(PATHS_LIBERTY)] ? $::env(PATHS_LIBERTY) : "kit"}]
+if {$liberty eq "kit"} {
+  set cell_lib [kit_cell_lib $corner]
+} elseif {$liberty eq "platform"} {
+  set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $kit_corners $corner].lib
+} else {
+  error "worst_paths: PATHS_LIBERTY must be kit or platform, not $liberty"
+}
+define_corners $corner
+read_liberty -corner $corner $cell_lib
+puts "liberty: $cell_lib"
+foreach master $macro_masters {
+  read_liberty -corner $corner [kit_macro_lib $master $corner]
+  puts "liberty: [kit_macro_lib $master $corner]"
+}
+
 read_db $::env(PATHS_ODB)
 set ::clock_tree_built 1
-flow_read_sdc [set sdc_$mode]
+
+# parasitics before the constraints, as in sign-off, because the port budgets take their reference register from
+# the clock arrivals when the sdc is read
 read_spef -corner $corner $::env(PATHS_SPEF)
+flow_read_sdc [set sdc_$mode]
 
 proc name {object} {
   return [get_full_name $object]

@@ -76,31 +76,50 @@ proc flow_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# every endpoint constrained and every input clocked, apart from the inputs named as unclocked
+# every endpoint constrained and every input clocked, apart from the inputs named as unclocked and the spare
+# cells, whose clocks and inputs are tied
 proc flow_check_constraints {unclocked} {
   set file $::build/reports/check_setup.txt
   check_setup -verbose > $file
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
-  set misses {}
-  set warning ""
+  set warnings {}
   foreach line $lines {
     if {[regexp {^Warning: (.*)} $line -> warning]} {
-      if {![string match "*missing set_input_delay*" $warning]} {
-        lappend misses $warning
+      lappend warnings [list $warning]
+    } elseif {[regexp {^\s+(\S+)} $line -> name] && [llength $warnings]} {
+      lset warnings end [concat [lindex $warnings end] [list $name]]
+    }
+  }
+  set misses {}
+  set spares 0
+  foreach entry $warnings {
+    set names [lassign $entry warning]
+    set kept {}
+    foreach name $names {
+      if {[string match $::spare_prefix* $name]} {
+        incr spares
+        continue
       }
-    } elseif {[regexp {^\s+(\S+)} $line -> name] && [string match "*missing set_input_delay*" $warning]} {
       set allowed 0
-      foreach pattern $unclocked {
-        if {[string match $pattern $name]} {
-          set allowed 1
+      if {[string match "*missing set_input_delay*" $warning]} {
+        foreach pattern $unclocked {
+          if {[string match $pattern $name]} {
+            set allowed 1
+          }
         }
       }
       if {!$allowed} {
-        lappend misses "input $name has no input delay"
+        lappend kept $name
       }
     }
+    if {[llength $kept] || ![llength $names]} {
+      lappend misses "$warning [join $kept]"
+    }
+  }
+  if {$spares} {
+    puts "constraints: $spares pins of spare cells left out"
   }
   if {[llength $misses]} {
     error "constraints: [join $misses {; }] (see $file)"
@@ -196,4 +215,122 @@ proc flow_extract_spef {corner spef} {
   puts -nonewline $channel [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $scale PF"]
   close $channel
   file delete $spef.nominal
+}
+
+# spare clusters: a grid of boxes at the spare pitch over the core, clear of the macros by their halo and the
+# keep-out; each box packs its spares row by row, every spare followed by one tie cell for each of its inputs
+# but a flip-flop's clock.
+# Returns a list of {cluster box cells}, box {x0 y0 x1 y1} in dbu, cells {name master x y orient kind}.
+proc flow_spare_plan {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+
+  # contents of one cluster, in packing order
+  set tie [$db findMaster [lindex $::tie_low 0]]
+  set items {}
+  foreach {kind name count} $::spare_cluster {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "spares: no master $name"
+    }
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne $::spare_clock_pin} {
+        incr inputs
+      }
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+      lappend items [list $kind$index $master $kind]
+      for {set input 0} {$input < $inputs} {incr input} {
+        lappend items [list tie $tie tie]
+      }
+    }
+  }
+
+  # narrowest box of spare_rows rows that holds them
+  set total 0
+  foreach item $items {
+    incr total [[lindex $item 1] getWidth]
+  }
+  set width [expr {int(ceil(double($total) / $::spare_rows / $site_width)) * $site_width}]
+  while 1 {
+    set row 0
+    set used 0
+    foreach item $items {
+      set item_width [[lindex $item 1] getWidth]
+      if {$used + $item_width > $width} {
+        incr row
+        set used 0
+      }
+      incr used $item_width
+    }
+    if {$row < $::spare_rows} break
+    incr width $site_width
+  }
+  set height [expr {$::spare_rows * $row_height}]
+
+  # keep-out around every macro
+  set keepout [flow_dbu [expr {$::macro_halo + $::spare_keepout}]]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+  }
+
+  set columns [expr {max(1, round([flow_microns [$core dx]] / $::spare_pitch))}]
+  set lines [expr {max(1, round([flow_microns [$core dy]] / $::spare_pitch))}]
+  set plan {}
+  set cluster 0
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set centre_x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+      set centre_y [expr {[$core yMin] + ($line + 0.5) * [$core dy] / $lines}]
+      set x0 [expr {[$core xMin] + round(($centre_x - $width / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+      set y0 [expr {[$core yMin] + round(($centre_y - $height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+      set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+      set clear 1
+      foreach other $blocked {
+        if {[lindex $box 0] < [lindex $other 2] && [lindex $box 2] > [lindex $other 0] &&
+            [lindex $box 1] < [lindex $other 3] && [lindex $box 3] > [lindex $other 1]} {
+          set clear 0
+        }
+      }
+      if {!$clear} continue
+
+      set name [format "%sc%02d" $::spare_prefix $cluster]
+      set cells {}
+      set row 0
+      set used 0
+      set ties 0
+      foreach item $items {
+        lassign $item label master kind
+        set item_width [$master getWidth]
+        if {$used + $item_width > $width} {
+          incr row
+          set used 0
+        }
+        set y [expr {$y0 + $row * $row_height}]
+        set orient R0
+        foreach db_row [$block getRows] {
+          if {[[$db_row getBBox] yMin] == $y} {
+            set orient [$db_row getOrient]
+          }
+        }
+        if {$kind eq "tie"} {
+          set label tie[incr ties]
+        }
+        lappend cells [list ${name}_$label [$master getName] [expr {$x0 + $used}] $y $orient $kind]
+        incr used $item_width
+      }
+      lappend plan [list $name $box $cells]
+      incr cluster
+    }
+  }
+  return $plan
 }

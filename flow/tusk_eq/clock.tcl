@@ -67,7 +67,7 @@ set gate_clock_pin CLK
 set gate_output_pin GCLK
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && ![string match $spare_prefix* [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -461,7 +461,29 @@ proc rebuffer_chains {} {
   return $found
 }
 
-set setup_margin 0.05
+# clock gate enables
+# the tree builder puts each clock gate at the root of its own tree, often far from the logic that drives its
+# enable, and a small driver there gave the capture gate's enable a 1.4 ns edge after routing, so each such
+# enable gets a buffer beside its driver
+set gate_driver_distance 100.0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set iterm [$inst findITerm GATE]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {[flow_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]] <= $gate_driver_distance} continue
+  set pin_name "[$inst getName]/GATE"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+    -location [list [flow_microns $driver_x] [flow_microns $driver_y]] \
+    -buffer_name gate_enable_$gate_buffers -net_name gate_enable_${gate_buffers}_net
+  incr gate_buffers
+}
+puts "clock: $gate_buffers buffers at clock gate enables"
+
+set setup_margin 0.1
 set hold_margin 0.05
 repair_design -slew_margin 20 -cap_margin 20
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -474,7 +496,101 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# spare cells on their reserved sites, every input but a flip-flop's clock on a tie cell of its own; the tie
+# nets are dont_touch because nobody may buffer them, so they never come under the fanout limit
+set db [ord::get_db]
+set plan [flow_spare_plan]
+set boxes {}
+foreach cluster $plan {
+  lappend boxes [lindex $cluster 1]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# spare flip-flops take their clock from the nearest clk_core leaf that stays within the fanout limit with
+# them, because sign-off counts a register with a tied clock as unclocked, and because a metal-only change
+# cannot add a balanced clock branch
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *clk_fabric* [$net getName]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      set sinks -1
+      break
+    }
+    incr sinks
+  }
+  set driver [$net getFirstOutput]
+  if {$sinks > 0 && $driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net $sinks $x $y]
+  }
+}
+set spare_flops 0
+foreach {kind master count} $spare_cluster {
+  if {[[$db findMaster $master] isSequential]} {
+    incr spare_flops $count
+  }
+}
+set fanout_limit 8
+
+set spares 0
+foreach cluster $plan {
+  lassign [lindex $cluster 1] x0 y0 x1 y1
+  set nearest -1
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] net sinks x y
+    if {$sinks + $spare_flops > $fanout_limit} continue
+    set distance [expr {abs($x - ($x0 + $x1) / 2) + abs($y - ($y0 + $y1) / 2)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest < 0} {
+    error "clock: no clock leaf left for the flip-flops of [lindex $cluster 0]"
+  }
+  lassign [lindex $leaves $nearest] leaf sinks
+  lset leaves $nearest 1 [expr {$sinks + $spare_flops}]
+  foreach cell [lindex $cluster 2] {
+    lassign $cell name master x y orient kind
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {$kind ne "tie"} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq $spare_clock_pin} {
+          $iterm connect $leaf
+        } elseif {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
+          lappend inputs $iterm
+        }
+      }
+      incr spares
+      continue
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm [lindex $tie_low 1]] connect $net
+    [lindex $inputs 0] connect $net
+    set inputs [lrange $inputs 1 end]
+    $net setDoNotTouch 1
+  }
+}
 flow_connect_supplies
+foreach cluster $plan {
+  foreach cell [lindex $cluster 2] {
+    [$block findInst [lindex $cell 0]] setDoNotTouch 1
+  }
+}
+puts "clock: $spares spare cells in [llength $plan] clusters"
 check_placement -verbose
 
 flow_save 6_cts

@@ -7,12 +7,13 @@ set ::clock_tree_built [expr {![info exists ::env(FLOW_IDEAL_CLOCKS)]}]
 flow_read_liberty
 read_db $build/7_route.odb
 flow_set_layers
-flow_read_sdc $sdc_func
 
-# parasitics extracted from the routed database by the extraction stage
+# parasitics extracted from the routed database by the extraction stage, ahead of the constraints, whose port
+# budgets take their reference registers from the clock arrivals when they are read
 foreach corner $timing_corners {
   read_spef -corner $corner $build/8_extract_$corner.spef
 }
+flow_read_sdc $sdc_func
 set block [ord::get_db_block]
 
 set setup_before [sta::worst_slack -max]
@@ -52,6 +53,92 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 }
 remove_fillers
 
+# the route stage's decap cells are LOCKED, so placement cannot move them. Ahead of each legalization the
+# decaps in a window around every new or resized cell are deleted, and afterwards each one whose sites
+# stayed free is put back, so that only the decaps on sites that a new or resized cell took are lost.
+proc row_key {box} {
+  return [expr {[$box yMin] / $::row_step}]
+}
+
+proc decap_make_room {} {
+  set block [ord::get_db_block]
+  set decaps {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::decap_cells} {
+      dict lappend decaps [row_key [$inst getBBox]] $inst
+    } elseif {![dict exists $::masters_before [$inst getName]] || [dict get $::masters_before [$inst getName]] ne $master} {
+      lappend changed $inst
+    }
+  }
+  set removed {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set reach [expr {2 * [[$inst getMaster] getWidth]}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    for {set row [expr {[row_key $box] - 1}]} {$row <= [row_key $box] + 1} {incr row} {
+      if {![dict exists $decaps $row]} continue
+      set kept {}
+      foreach decap [dict get $decaps $row] {
+        set decap_box [$decap getBBox]
+        if {[$decap_box xMin] < $x1 && [$decap_box xMax] > $x0 && [$decap_box yMin] < [$box yMax] && [$decap_box yMax] > [$box yMin]} {
+          lappend removed [list [$decap getName] [[$decap getMaster] getName] {*}[$decap getLocation] [$decap getOrient]]
+          odb::dbInst_destroy $decap
+        } else {
+          lappend kept $decap
+        }
+      }
+      dict set decaps $row $kept
+    }
+  }
+  return $removed
+}
+
+proc decap_restore {removed} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend cells [row_key [$inst getBBox]] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  set restored 0
+  foreach decap $removed {
+    lassign $decap name master x y orient
+    set width [[$db findMaster $master] getWidth]
+    set row [expr {$y / $::row_step}]
+    set free 1
+    if {[dict exists $cells $row]} {
+      foreach span [dict get $cells $row] {
+        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      incr restored
+    }
+  }
+  incr ::decaps_deleted [expr {[llength $removed] - $restored}]
+  puts "eco: [expr {[llength $removed] - $restored}] decap cells deleted for new or resized cells"
+}
+
+proc legalize {} {
+  set removed [decap_make_room]
+  detailed_placement
+  decap_restore $removed
+}
+
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set decaps_deleted 0
+
 # one repair a round, each closed by placement and an incremental global route, so that the next
 # repair sees current routes
 proc repair_round {options} {
@@ -68,14 +155,24 @@ proc repair_round {options} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  legalize
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
 }
 
-# slew and load first, with the margins of the earlier stages: after routing a few long nets into the
+# setup first, while every net still has its extracted parasitics: a net that a later step buffers keeps the
+# whole wire's parasitics on its driver side until the end of the stage. Setup is mended by sizing and pin
+# swaps only, because on a routed block the resizer rebuilds each net it buffers or unbuffers from its routes
+# and stops on the first one it cannot trace (RSZ-0074). The margin is for the kit's cell library, which the
+# flow reads and a chip's top level reads too.
+set setup_margin 0.08
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_round [list -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal]
+}
+
+# slew and load next, with the margins of the earlier stages: after routing a few long nets into the
 # macros' inputs exceed the macros' 0.595 ns slew limit. A net that the resizer cannot trace on the routed
 # database stops it (RSZ-0074), and the stage then goes on with what it has repaired.
 global_route -start_incremental
@@ -110,10 +207,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $macro_buffers buffers at macro inputs"
 
+
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   puts "eco: repair_design stopped: $message"
 }
-detailed_placement
+legalize
 global_route -end_incremental
 
 # repair
@@ -121,11 +219,34 @@ if {$hold_before < 0} {
   repair_round {-hold -hold_margin 0.03}
 }
 
-# setup is mended by sizing and pin swaps only, because on a routed block the resizer rebuilds each
-# net it buffers or unbuffers from its routes and stops on the first one it cannot trace (RSZ-0074)
-if {[sta::worst_slack -max] < 0} {
-  repair_round {-setup -skip_buffering -skip_buffer_removal}
+# macro data inputs get a larger hold margin than the rest, because their hold differs most between the
+# kit's cell library and the copy that sign-off reads; a small buffer at the pin, where setup has room
+set macro_hold_margin 0.06
+set macro_hold_setup_room 0.3
+set macro_hold_buffers 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set hold [get_property [get_pins $pin_name] slack_min]
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {![string is double -strict $hold] || $hold >= $macro_hold_margin || $setup < $macro_hold_setup_room} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - [flow_dbu [expr {$macro_halo + 6.0}]] : [$box yMax] + [flow_dbu [expr {$macro_halo + 6.0}]]}]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+      -location [list [flow_microns $pin_x] [flow_microns $y]] \
+      -buffer_name macro_hold_$macro_hold_buffers -net_name macro_hold_${macro_hold_buffers}_net
+    incr macro_hold_buffers
+  }
 }
+puts "eco: $macro_hold_buffers hold buffers at macro inputs"
+legalize
+global_route -end_incremental
+
 check_placement -verbose
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
@@ -181,6 +302,8 @@ write_db $build/9_eco.odb
 set report [open $build/reports/eco_summary.txt a]
 puts $report [format "setup_slack_after_repair %.3f" $setup_after]
 puts $report [format "hold_slack_after_repair %.3f" $hold_after]
+puts $report "macro_hold_buffers $macro_hold_buffers"
+puts $report "decaps_deleted $decaps_deleted"
 puts $report "cells_new_or_moved [dict size $moved]"
 puts $report "nets_rerouted $touched"
 puts $report "router_violations $violations"

@@ -2,8 +2,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/flow.tcl
 
 flow_open 9_eco
 
-# fill
-# plain spacers only, because the kit's decap cells break M1.b beside routed metal1
+# fill, plain spacers in the gaps that the route stage's decap cells left
 set fill_cells sg13g2_fill_*
 filler_placement $fill_cells
 flow_connect_supplies
@@ -19,7 +18,7 @@ write_def $final/$design.def
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match $fill_cells [$master getName]]} {
+    if {[string match $fill_cells [$master getName]] || [$master getName] in $decap_cells} {
       lappend fillers [$master getName]
     }
   }

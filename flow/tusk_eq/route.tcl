@@ -93,6 +93,68 @@ flow_connect_supplies
 check_placement -verbose
 check_antennas -report_file $build/reports/route_global_antennas.txt
 
+# decoupling capacitance
+# decap cells go in before detailed routing, so that the router sees their metal1 supply shapes. Small
+# spacers close the gaps that decap widths cannot, and are taken out again before the router runs. They keep
+# clear of the diodes and of the rows along the macro pin edges, and every decap across a reserve line (one
+# each decap_reserve_pitch in x) is left out, so the ECO finds free sites near its cells. LOCKED keeps them
+# through remove_fillers, which deletes only unlocked spacers.
+filler_placement -prefix $decap_prefix [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+set row_height [flow_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set keepouts {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq [$diode_master getName]} {
+    set clearance [flow_dbu $decap_diode_clearance]
+    lappend keepouts [list [expr {[$box xMin] - $clearance}] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pins_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found x y
+      incr pins_y $y
+      incr count
+    }
+    set depth [flow_dbu [expr {$macro_halo + $decap_macro_rows * $row_height}]]
+    set halo [flow_dbu $macro_halo]
+    if {$pins_y / $count < ([$box yMin] + [$box yMax]) / 2} {
+      lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $depth}] [expr {[$box xMax] + $halo}] [$box yMin]]
+    } else {
+      lappend keepouts [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $depth}]]
+    }
+  }
+}
+set reserve_pitch [flow_dbu $decap_reserve_pitch]
+set decaps 0
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match $decap_prefix* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ni $decap_cells} {
+    odb::dbInst_destroy $inst
+    continue
+  }
+  set box [$inst getBBox]
+  set clear [expr {[$box xMin] / $reserve_pitch == ([$box xMax] - 1) / $reserve_pitch}]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    $inst setPlacementStatus LOCKED
+    incr decaps
+  } else {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+flow_connect_supplies
+check_placement -verbose
+puts "route: $decaps decap cells, $removed left out at diodes, macro pin rows and reserve lines"
+
 # detailed route
 set route_options [list \
   -output_drc $build/reports/route_drc.rpt \

@@ -173,6 +173,32 @@ dict for {clock count} $scan_chains_by_clock {
     }
     set chain [lindex $ranked $stripe 0]
 
+    # a stripe without a flop that has a real reset trades its topmost single flop for the nearest such flop
+    # of the stripes still to come
+    set resets 0
+    foreach unit $taken {
+      incr resets [has_reset [lindex [lindex $unit 2] end]]
+    }
+    if {!$resets} {
+      set given -1
+      for {set index 0} {$index < [llength $taken]} {incr index} {
+        set unit [lindex $taken $index]
+        if {[llength [lindex $unit 2]] == 1 && ($given < 0 || [lindex $unit 1] > [lindex $taken $given 1])} {
+          set given $index
+        }
+      }
+      for {set index 0} {$index < [llength $units]} {incr index} {
+        set unit [lindex $units $index]
+        if {[llength [lindex $unit 2]] == 1 && [has_reset [lindex $unit 2 0]]} break
+      }
+      if {$given >= 0 && $index < [llength $units]} {
+        set received [lindex $units $index]
+        set units [lsort -real -index 1 [lreplace $units $index $index [lindex $taken $given]]]
+        set taken [lreplace $taken $given $given $received]
+        puts "scan: stripe $stripe of $clock takes [flop_name [lindex $received 2 0]] for a reset flop to end on"
+      }
+    }
+
     set taken [lsort -real -index 1 $taken]
     set half [expr {[llength $taken] / 2}]
     set lower [lrange $taken 0 $half-1]

@@ -78,6 +78,13 @@ set strap_macro_width 2.0
 set strap_macro_pitch 20.0
 set macro_supply_layer Metal4
 
+# decoupling capacitance, put in at the route stage
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_prefix decap_
+set decap_macro_rows 4
+set decap_diode_clearance 1.92
+set decap_reserve_pitch 30.0
+
 # routing
 set signal_layers {Metal2 Metal5}
 set track_pitch {0.48 0.42}
@@ -91,6 +98,23 @@ set unclocked_inputs {rst_core_n scan_in*}
 # placement
 set place_density 0.60
 set utilization_limit 0.62
+
+# spare cells, clusters on a grid over the logic band
+set spare_prefix spare_
+set spare_pitch 150.0
+set spare_rows 4
+set spare_keepout 15.0
+set spare_clock_pin CLK
+set spare_cluster {
+  inv    sg13g2_inv_2    3
+  buf    sg13g2_buf_2    2
+  nand2  sg13g2_nand2_1  3
+  nor2   sg13g2_nor2_1   2
+  aoi21  sg13g2_a21oi_1  2
+  oai21  sg13g2_o21ai_1  2
+  mux2   sg13g2_mux2_1   2
+  dff    sg13g2_dfrbp_1  2
+}
 
 # reports
 set report_corner slow

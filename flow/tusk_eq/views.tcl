@@ -23,6 +23,86 @@ proc write_text {file text} {
   close $channel
 }
 
+# metal and cut area per layer (dbu2) of the regular wiring in one DEF net statement, split into words
+proc wire_areas {words} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set areas {}
+  set kinds {ROUTED FIXED COVER NOSHIELD}
+  set start [lsearch -exact $words +]
+  while {$start >= 0 && [lindex $words $start+1] ni $kinds} {
+    set start [lsearch -exact -start $start+1 $words +]
+  }
+  if {$start < 0} {
+    return $areas
+  }
+  if {"NONDEFAULTRULE" in $words} {
+    error "views: net [lindex $words 1] has a non-default rule, whose wire widths are not read"
+  }
+  set layer ""
+  set point {}
+  set virtual 0
+  for {set index $start} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word eq "+" && [lindex $words $index+1] in $kinds} {
+      incr index
+      set word NEW
+    }
+    if {$word eq "NEW"} {
+      set layer [$tech findLayer [lindex $words [incr index]]]
+      set point {}
+    } elseif {$word eq "("} {
+      set close [lsearch -exact -start $index $words ")"]
+      lassign [lrange $words $index+1 $close-1] x y extension
+      set index $close
+      if {$x eq "*"} {
+        set x [lindex $point 0]
+      }
+      if {$y eq "*"} {
+        set y [lindex $point 1]
+      }
+      if {[llength $point] && !$virtual} {
+        lassign $point last_x last_y last_extension
+        if {$x != $last_x && $y != $last_y} {
+          error "views: net [lindex $words 1] has a diagonal wire"
+        }
+        set width [$layer getWidth]
+        set length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        foreach end [list $last_extension $extension] {
+          set length [expr {$length + ($end eq "" ? $width / 2 : $end)}]
+        }
+        dict incr areas [$layer getName] [expr {$length * $width}]
+      }
+      set point [list $x $y $extension]
+      set virtual 0
+    } elseif {$word eq "RECT"} {
+      lassign [lrange $words $index+2 $index+5] low_x low_y high_x high_y
+      dict incr areas [$layer getName] [expr {($high_x - $low_x) * ($high_y - $low_y)}]
+      incr index 6
+    } elseif {$word eq "VIRTUAL"} {
+      set virtual 1
+    } elseif {$word eq "MASK"} {
+      incr index
+    } elseif {$word eq ";"} {
+      break
+    } else {
+      set via [$tech findVia $word]
+      if {$via eq "NULL"} {
+        set via [$block findVia $word]
+      }
+      if {$via eq "NULL"} {
+        error "views: net [lindex $words 1] has an unknown word $word in its wiring"
+      }
+      foreach box [$via getBoxes] {
+        dict incr areas [[$box getTechLayer] getName] [expr {[$box getDX] * [$box getDY]}]
+      }
+      set bottom [$via getBottomLayer]
+      set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+    }
+  }
+  return $areas
+}
+
 # abstract
 if {$view eq "abstract"} {
   read_db $final/$design.odb
@@ -47,6 +127,35 @@ if {$view eq "abstract"} {
     }
   }
 
+  # block wire of each port net
+  # the routed database is read back as DEF, because odb's wire iterators in Tcl skip the rectangles that the
+  # router patches in for minimum area. Segments, patches, via pads and pin shapes are summed one by one, so
+  # metal where they overlap at a joint counts twice, which overstates the area slightly and errs on the safe side.
+  set def $build/views_abstract.def
+  write_def $def
+  set wires {}
+  set section ""
+  set statement ""
+  set channel [open $def]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(END )?NETS\M} $line -> end]} {
+      set section [expr {$end eq "" ? "nets" : ""}]
+      continue
+    }
+    if {$section ne "nets"} continue
+    append statement " " $line
+    if {![string match "*;" [string trimright $line]]} continue
+    if {[string first "( PIN " $statement] >= 0} {
+      set words [regexp -all -inline {\S+} $statement]
+      set areas [wire_areas $words]
+      foreach index [lsearch -all -exact $words PIN] {
+        dict set wires [string map {\\ {}} [lindex $words $index+1]] $areas
+      }
+    }
+    set statement ""
+  }
+  close $channel
+
   # a port's gate area limits the metal that a top-level net may join to it; the report gives that wire length
   # at minimum width without the port's diode
   set ratio_layer [$tech findLayer [lindex $signal_layers 0]]
@@ -54,8 +163,10 @@ if {$view eq "abstract"} {
   set wire_width [flow_microns [$ratio_layer getWidth]]
 
   set antenna {}
+  set dbu [$block getDbUnitsPerMicron]
   set report [open $build/reports/views_antennas.txt w]
-  puts $report [format "%-18s %-6s %10s %10s %12s %s" pin dir gate_um2 diff_um2 bare_wire_um cells]
+  puts $report [format "%-18s %-6s %10s %10s %10s %10s %12s %s" \
+    pin dir gate_um2 diff_um2 metal_um2 cut_um2 bare_wire_um cells]
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
@@ -72,7 +183,36 @@ if {$view eq "abstract"} {
       }
     }
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+
+    # partial areas
+    set areas {}
+    if {[dict exists $wires [$bterm getName]] && [dict size [dict get $wires [$bterm getName]]]} {
+      set areas [dict get $wires [$bterm getName]]
+      foreach net_bterm [$net getBTerms] {
+        foreach bpin [$net_bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            dict incr areas [[$box getTechLayer] getName] [expr {[$box getDX] * [$box getDY]}]
+          }
+        }
+      }
+    }
     set lines {}
+    set cut_lines {}
+    set metal 0.0
+    set cut 0.0
+    foreach wire_layer [$tech getLayers] {
+      set name [$wire_layer getName]
+      if {![dict exists $areas $name]} continue
+      set area [expr {double([dict get $areas $name]) / $dbu / $dbu}]
+      if {[$wire_layer getType] eq "CUT"} {
+        set cut [expr {$cut + $area}]
+        lappend cut_lines [format "    ANTENNAPARTIALCUTAREA %.4f LAYER %s ;" $area $name]
+      } else {
+        set metal [expr {$metal + $area}]
+        lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $name]
+      }
+    }
+    lappend lines {*}$cut_lines
     if {$diff > 0} {
       lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]
     }
@@ -81,7 +221,8 @@ if {$view eq "abstract"} {
     }
     dict set antenna [$bterm getName] [join $lines "\n"]
     set wire [expr {$gate > 0 ? round($area_ratio * $gate / $wire_width) : "-"}]
-    puts $report [format "%-18s %-6s %10.4f %10.4f %12s %s" [$bterm getName] [string range [$bterm getIoType] 0 2] $gate $diff $wire [lsort -unique $cells]]
+    puts $report [format "%-18s %-6s %10.4f %10.4f %10.4f %10.4f %12s %s" \
+      [$bterm getName] [string range [$bterm getIoType] 0 2] $gate $diff $metal $cut $wire [lsort -unique $cells]]
   }
   close $report
 
