@@ -144,7 +144,9 @@ before the flow was changed.
      - high
      - Sites reserved before global placement, cells created after the clock stage, plain flops, no spare clock
        gate, one tie cell per input, the prefix ``spare_`` left out by name in the own checks, spares outside
-       the chains.
+       the chains. The flip-flops' clocks are not tied: sign-off counted the 100 tied clocks as unclocked
+       registers in a trial, so each spare flip-flop takes the nearest ``clk_core`` leaf with room under the
+       fanout limit.
      - CI's placement run and floorplan check, ``make final-constraints``, the floorplan check and the scan
        shift check on the final layout, and every sign-off check of the release run.
    * - H-3
