@@ -572,16 +572,17 @@ Every flop is replaced by its scan version at the floorplan. After detailed plac
 (gated branches included) are stitched into chains 0 to 6 of 661 or 662 flops, and the 84 flops of ``clk_fabric``
 into chain 7. Each chain walks one horizontal stripe of the band, east and back west, so both of its ends are at
 the west edge beside its pins. A synchronizer's first stage is always followed by its own second stage, and every
-chain ends on a flop with an asynchronous reset, so that ``scan_out`` is known after reset in functional mode. No
-chain changes clock, so none needs a lockup latch.
+chain ends on a flop with an asynchronous reset, so that ``scan_out`` is known after reset in functional mode. A
+stripe that holds no such flop trades its topmost flop for the nearest one of the stripes still to come. No
+chain changes clock, so none needs a lockup latch. The spare flip-flops are in no chain.
 
 Spare cells
 -----------
 
 Fifty clusters of spare cells sit on a grid of 18 by 4 points over the core, at a pitch of 145.9 um in x and
 159.7 um in y, where a cluster's box keeps 25 um from every macro. Each cluster is 35.52 um by 15.12 um (four rows)
-and holds 18 spares, each followed by one ``sg13g2_tielo`` for every input but a flip-flop's clock. The 900 spares are 2% of the logic
-cells.
+and holds 18 spares, each followed by one ``sg13g2_tielo`` for every input but a flip-flop's clock. The 900
+spares are 2.3% of the block's other 39,160 logic and clock cells (ties and diodes aside).
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +639,59 @@ metal-only change cannot add a balanced clock branch. The spares and their tie n
 The names begin with ``spare_``, and the constraint check, the flop, scan and clock-domain counts of the floorplan
 check and the clock stage's list of clock gates leave that prefix out. The floorplan check holds each spare to its
 planned site and master.
+
+Decoupling capacitance
+----------------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go in at the route stage, after global routing and
+antenna repair and before detailed routing, so the router sees their Metal1 supply shapes. They fill every gap
+of four sites or more, except within 1.92 um of a diode in its row, in the four rows along each macro's pin edge
+(where the ECO buffers macro inputs), and across reserve lines every 30 um in x (free sites for the ECO's cells).
+They are LOCKED, which keeps them through ``remove_fillers``. Before each legalization the ECO deletes the decap
+cells in a window around every new or resized cell and afterwards puts back each one whose sites stayed free.
+The finish stage fills what is left with plain spacers. The netlist leaves decap and fill cells out, and the GDS
+and LVS keep them.
+
+Each decap cell is a pair of MOS capacitors between the rails, an NMOS with its gate on VDD and a PMOS with its
+gate on VSS, both 1 um long. Their capacitance comes from ngspice on the cells' subcircuits in the kit's CDL with
+the kit's low-voltage MOS models at 1.2 V and 25 C, as the small-signal capacitance between VDD and VSS at 1 MHz
+(C = Im(I) / (2 pi f V)). ``scripts/decap_report.py`` repeats the simulation whenever it runs.
+
+.. list-table:: Capacitance of one decap cell at 1.2 V and 25 C
+   :header-rows: 1
+
+   * - Cell
+     - Width (um)
+     - Gate area (um2)
+     - Typical models (fF)
+     - Slow models (fF)
+     - Fast models (fF)
+   * - ``sg13g2_decap_4``
+     - 1.92
+     - 1.42
+     - 17.9
+     - 17.4
+     - 18.5
+   * - ``sg13g2_decap_8``
+     - 3.36
+     - 2.84
+     - 35.5
+     - 34.4
+     - 36.6
+
+The simulated values are 75% of the oxide capacitance of the gate area (24 and 48 fF), as expected from poly
+depletion and the inversion layer's thickness.
+
+The target is decap cells over at least half of the free core area of the final layout, after the ECO. The free
+core area is the site area of the rows less the macros and every cell other than a decap or fill cell. The
+release 1.1 layout holds 34,137 ``sg13g2_decap_8`` and 6,834 ``sg13g2_decap_4`` cells, 483,166 um2 or 80.4% of
+the 601,122 um2 of free area, which give 1,334 pF with the typical models.
+
+The switched capacitance per cycle of the sustained workload is C_sw = P / (V^2 f), 191 pF at sign-off's 38.55
+mW, 1.2 V and 140 MHz, so the decap cells hold 7.0 times C_sw. A cycle draws the charge C_sw V from the
+supply, and where the decap cells alone delivered it the rails would close by about V C_sw / C_decap, 172 mV.
+This is a loose upper bound, because it ignores the capacitance of the grid, the wells and the cells that do
+not switch, and the charge that the grid brings in during the cycle.
 
 Accuracy
 --------

@@ -220,9 +220,12 @@ if {$hold_before < 0} {
 }
 
 # macro data inputs get a larger hold margin than the rest, because their hold differs most between the
-# kit's cell library and the copy that sign-off reads; a small buffer at the pin, where setup has room
-set macro_hold_margin 0.06
-set macro_hold_setup_room 0.3
+# kit's cell library and the copy that sign-off reads; a delay cell at the pin, where setup has room. A
+# buffer there was too little: the sample memory's data inputs kept 0.018 ns with the kit's cells in sign-off's
+# extraction, since the stage judges the new nets without parasitics.
+set macro_hold_margin 0.08
+set macro_hold_setup_room 0.6
+set macro_hold_cell sg13g2_dlygate4sd1_1
 set macro_hold_buffers 0
 global_route -start_incremental
 foreach inst [$block getInsts] {
@@ -237,7 +240,7 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - [flow_dbu [expr {$macro_halo + 6.0}]] : [$box yMax] + [flow_dbu [expr {$macro_halo + 6.0}]]}]
-    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+    insert_buffer -buffer_cell $macro_hold_cell -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
       -location [list [flow_microns $pin_x] [flow_microns $y]] \
       -buffer_name macro_hold_$macro_hold_buffers -net_name macro_hold_${macro_hold_buffers}_net
     incr macro_hold_buffers
