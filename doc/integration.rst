@@ -37,7 +37,8 @@ The views in ``views/`` are committed, and every whole sign-off run compares the
      - Cells and SRAM macros of the IHP SG13G2 kit
    * - Netlist
      - ``build/flow/final/tusk_eq.v`` (copied to ``build/flow/views``)
-     - Final netlist with the scan chains, the clock tree and the port diodes, fill cells left out
+     - Final netlist with the scan chains, the clock tree, the port diodes and the spare cells, fill and decap
+       cells left out
    * - Parasitics
      - ``build/flow/views/tusk_eq_slow.spef``, ``build/flow/views/tusk_eq_fast.spef``
      - Extracted with the kit's rules, capacitance scaled by 1.12 (slow) and 0.88 (fast)
@@ -190,7 +191,9 @@ The static drop analysis of sign-off assumes east-west TopMetal2 straps of the c
 every 150 um, the first VDD strap 100 um above the block's south edge, and a feed point at every crossing with a
 TopMetal1 strap of the same net (88 for each net). ``scripts/power_sources.tcl`` writes these points into the
 sign-off configuration. With them the block drops 0.075% (0.9 mV) at most on either rail (release 1.0 sign-off run).
-Drops of the two levels add, so the 3% per rail is shared out. The block takes 0.5% (6 mV at 1.2 V), over six
+Decap cells cover 80% of the free core area and hold about 1.3 nF between the rails, about seven times the
+workload's switched capacitance per cycle (specification, Decoupling capacitance). Drops of the two levels add,
+so the 3% per rail is shared out. The block takes 0.5% (6 mV at 1.2 V), over six
 times its measured drop, to cover a chip grid coarser than the one assumed. The chip's grid must hold its own
 drop at the feed points to 2.5%.
 
