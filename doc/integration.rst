@@ -57,8 +57,8 @@ against the final netlist and name no file outside it.
 The views are read back by ``make view-check``. A wrapper netlist instantiates the abstract and the model, and
 drives and loads every port as the block's constraints do. Every port's slack through the model must lie within
 0.075 ns of the block's (final netlist, extracted parasitics, the hand-off constraints), inputs with the derates
-and outputs without. The hand-off constraints must read with no warning. On the release 1.0 layout (run record
-Release 1.0) it gave the following.
+and outputs without. The hand-off constraints must read with no warning. On the release 1.1 layout (record run
+of a8c48b9, run record Release 1.1) it gave the following.
 
 .. list-table:: Worst port slacks in the functional mode (ns)
    :header-rows: 1
@@ -69,41 +69,41 @@ Release 1.0) it gave the following.
      - Block
    * - slow
      - input setup
-     - 0.027
-     - 0.039
+     - 0.067
+     - 0.078
    * - slow
      - input hold
-     - 0.325
-     - 0.286
+     - 0.387
+     - 0.348
    * - slow
      - output setup
-     - 2.761
-     - 2.710
+     - 2.793
+     - 2.739
    * - slow
      - output hold
-     - 0.443
-     - 0.448
+     - 0.437
+     - 0.419
    * - fast
      - input setup
-     - 2.233
-     - 2.235
+     - 2.293
+     - 2.295
    * - fast
      - input hold
-     - 0.057
-     - 0.045
+     - 0.083
+     - 0.071
    * - fast
      - output setup
-     - 3.377
-     - 3.362
+     - 3.388
+     - 3.373
    * - fast
      - output hold
-     - 0.164
-     - 0.154
+     - 0.161
+     - 0.137
 
-The largest difference at a single port was 0.067 ns at the slow corner and 0.037 ns at the fast corner. Most
+The largest difference at a single port was 0.060 ns at the slow corner and 0.037 ns at the fast corner. Most
 of it comes from the clock pins, which the wrapper drives as a lumped load and the block through its extracted
 clock net. At the worst input the model's hold slack reads 0.039 ns (slow) and 0.012 ns (fast) more than the
-block's, and at single inputs up to 0.058 ns (slow) and 0.015 ns (fast), so a top that closes hold at the
+block's, and at single inputs up to 0.051 ns (slow) and 0.013 ns (fast), so a top that closes hold at the
 block's inputs with less margin than that must time them flat.
 
 Pins
@@ -438,38 +438,21 @@ the number of spares of each kind and the number of tie cells.
 
 The table is written by ``scripts/spare_cells.py table`` from the final DEF.
 
-Known misses
-------------
+Cell-library revisions
+----------------------
 
-.. list-table::
-   :header-rows: 1
+The flow, the views and the view check read the kit's cell Liberty (revision 0.1.4), while sign-off reads the
+copy in OpenROAD-flow-scripts' platform (revision 0.1.3). The kit's cells read less slack on every kind of path,
+by an amount that depends on the kind, so the views are the more pessimistic. ``make revision-margin`` holds the
+release layout with the kit's cells on sign-off's parasitics to +0.05 ns setup and +0.02 ns hold for every kind
+of path, in both modes at every corner. On release 1.1 the worst figures are +0.075 ns setup (``tap_ready`` into
+the tap converter, slow corner) and +0.041 ns hold (fast corner), against sign-off's +0.233 ns and +0.063 ns.
 
-   * - Miss
-     - Figure
-   * - The cascaded lattice sections are not the joint least-squares solution of a pair's five input sequences
-     - taps up to 0.184 from the joint solution at k = 5 (limit 3 standard errors, reached 20.8)
-   * - The later sections' crosstalk taps come out shrunk
-     - -0.026 to -0.040 against -0.125 for x0 = r0 + 0.25 t1 (limit 0.03)
-   * - The flow, the views and the view check read the kit's cell Liberty (revision 0.1.4), while sign-off
-       reads the copy in OpenROAD-flow-scripts' platform (revision 0.1.3). The kit's cells read less slack on
-       every kind of path, by an amount that depends on the kind (table below), so the views are the more
-       pessimistic
-     - worst setup +0.001 against +0.229 ns (slow), worst hold +0.014 against +0.025 ns (fast)
-   * - The model's input hold slack reads more than the block's
-     - up to 0.058 ns (slow) and 0.015 ns (fast) at a single input
-   * - Output ports are compared with the block without derates only. With the top's 5% derate the model reads
-       up to 0.051 ns more setup slack at the slow corner than the block
-     - 2.761 against 2.710 ns
-   * - ``rst_core_n`` is left out of the view check, and its arcs are nominal
-     - 
-
-The offsets below were measured by ``scripts/revision_margin.py --compare`` on the release 1.0 database and
-its sign-off SPEF. Each is the worst slack of one kind of path with the kit's cells minus that with the
-platform's, in the functional mode. The shift mode gives the same figures apart from its port budgets, which are
-the AHB-Lite paths there. With the platform's cells the script reads the same worst setup and hold slack as the
-release 1.0 sign-off run in every mode and corner that its record lists. Note that the worst path of a kind is
-not always the same path under both revisions (the port budgets in setup at the slow corner, for example), so
-such a figure is not the offset of one path.
+The offsets below were measured by ``scripts/revision_margin.py --compare`` on the release 1.1 database and its
+sign-off SPEF (record run of a8c48b9). Each is the worst slack of one kind of path with the kit's cells minus
+that with the platform's, in the functional mode. The shift mode gives the same figures apart from its port
+budgets, which are the AHB-Lite paths there. The worst path of a kind is not always the same path under both
+revisions (setup of registers, for example), so such a figure is not the offset of one path.
 
 .. list-table:: Kit's revision minus platform's, worst slack by kind (ns)
    :header-rows: 1
@@ -482,58 +465,78 @@ such a figure is not the offset of one path.
      - Hold, typical
      - Hold, fast
    * - register
-     - -0.234
-     - -0.171
-     - -0.153
-     - -0.040
-     - -0.040
-     - -0.023
-   * - port budget
+     - -0.247
+     - -0.208
      - -0.178
-     - -0.148
-     - -0.114
-     - -0.034
-     - -0.043
-     - -0.039
-   * - macro input
-     - -0.291
-     - -0.218
-     - -0.180
+     - -0.049
+     - -0.037
      - -0.029
-     - -0.021
+   * - port budget
+     - -0.158
+     - -0.115
+     - -0.097
+     - -0.028
+     - -0.026
+     - -0.043
+   * - macro input
+     - -0.275
+     - -0.199
+     - -0.149
+     - -0.018
+     - -0.013
      - -0.011
    * - macro read
+     - -0.023
+     - -0.016
+     - -0.012
      - -0.024
-     - -0.019
-     - -0.015
-     - -0.003
-     - -0.005
-     - -0.015
-   * - divider loop
-     - -0.238
-     - -0.188
-     - -0.152
      - -0.018
-     - -0.013
-     - -0.009
+     - -0.016
+   * - divider loop
+     - -0.243
+     - -0.177
+     - -0.131
+     - -0.014
+     - -0.010
+     - -0.008
    * - divider
-     - -0.255
-     - -0.183
-     - -0.140
-     - -0.035
-     - -0.027
+     - -0.241
+     - -0.184
+     - -0.145
+     - -0.039
+     - -0.028
      - -0.018
    * - clock gate
-     - -0.123
-     - -0.089
-     - -0.077
-     - -0.026
+     - -0.152
+     - -0.116
+     - -0.095
+     - -0.024
      - -0.018
-     - -0.013
+     - -0.012
    * - crossing
-     - -0.013
-     - -0.010
+     - -0.014
+     - -0.009
      - -0.007
-     - none
-     - none
-     - none
+     - -
+     - -
+     - -
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+   * - The cascaded lattice sections are not the joint least-squares solution of a pair's five input sequences
+     - taps up to 0.184 from the joint solution at k = 5 (limit 3 standard errors, reached 20.8)
+   * - The later sections' crosstalk taps come out shrunk
+     - -0.026 to -0.040 against -0.125 for x0 = r0 + 0.25 t1 (limit 0.03)
+   * - The model's input hold slack reads more than the block's
+     - up to 0.051 ns (slow) and 0.013 ns (fast) at a single input
+   * - Output ports are compared with the block without derates only. With the top's 5% derate the model reads
+       up to 0.054 ns more setup slack at the slow corner than the block
+     - 2.793 against 2.739 ns
+   * - ``rst_core_n`` is left out of the view check, and its arcs are nominal
+     - 

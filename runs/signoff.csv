@@ -1,17 +1,17 @@
 name,figure,value
 tusk_eq,bench_conversion_cycles,1447
 tusk_eq,bench_window_cycles,67061
-tusk_eq,cell_area_um2,665018
+tusk_eq,cell_area_um2,691807
 tusk_eq,core_area_um2,1.67759e+06
 tusk_eq,die_area_um2,1.75049e+06
 tusk_eq,die_aspect,4.00036
 tusk_eq,excepted_endpoints,474
 tusk_eq,exceptions,16
-tusk_eq,hold_slack_ns,0.024995
+tusk_eq,hold_slack_ns,0.06288
 tusk_eq,max_delays_ns,47.14
 tusk_eq,period_ns,7.14
-tusk_eq,power_mw,38.1387
-tusk_eq,setup_slack_ns,0.228946
+tusk_eq,power_mw,38.8504
+tusk_eq,setup_slack_ns,0.23289
 tusk_eq,synth_cells,42746
 tusk_eq,timed_endpoints,20009
-tusk_eq,wire_length_um,1.72828e+06
+tusk_eq,wire_length_um,1.7721e+06
