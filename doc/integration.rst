@@ -190,10 +190,10 @@ straps.
 The static drop analysis of sign-off assumes east-west TopMetal2 straps of the chip, VDD and VSS alternating
 every 150 um, the first VDD strap 100 um above the block's south edge, and a feed point at every crossing with a
 TopMetal1 strap of the same net (88 for each net). ``scripts/power_sources.tcl`` writes these points into the
-sign-off configuration. With them the block drops 0.075% (0.9 mV) at most on either rail (release 1.0 sign-off run).
+sign-off configuration. With them the block drops 0.057% (0.68 mV) at most on either rail (release 1.1 release run).
 Decap cells cover 80% of the free core area and hold about 1.3 nF between the rails, about seven times the
 workload's switched capacitance per cycle (specification, Decoupling capacitance). Drops of the two levels add,
-so the 3% per rail is shared out. The block takes 0.5% (6 mV at 1.2 V), over six
+so the 3% per rail is shared out. The block takes 0.5% (6 mV at 1.2 V), over eight
 times its measured drop, to cover a chip grid coarser than the one assumed. The chip's grid must hold its own
 drop at the feed points to 2.5%.
 
@@ -215,7 +215,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, so the top's registers on the
 capture, tap-write and AHB-Lite interfaces should be balanced to that mean. The insertion delays below were
-measured on the release 1.0 layout. The clock report runs the block's constraints with their 5% derates
+measured on the release 1.1 layout (record run of a8c48b9). The clock report runs the block's constraints with their 5% derates
 and an ``sg13g2_buf_2`` at the clock port, while the models give the nominal delay from the clock pin.
 
 .. list-table:: Clock insertion delay (ns)
@@ -230,32 +230,32 @@ and an ``sg13g2_buf_2`` at the clock port, while the models give the nominal del
      - Latest
    * - ``clk_core``
      - slow
-     - 2.709
-     - 2.886
-     - 3.043
-     - 2.439
-     - 2.795
+     - 2.748
+     - 2.923
+     - 3.082
+     - 2.473
+     - 2.828
    * - ``clk_core``
      - fast
-     - 1.169
-     - 1.241
-     - 1.310
-     - 1.051
-     - 1.210
+     - 1.182
+     - 1.261
+     - 1.336
+     - 1.061
+     - 1.233
    * - ``clk_fabric``
      - slow
-     - 0.577
-     - 0.582
-     - 0.591
-     - 0.399
-     - 0.422
+     - 0.545
+     - 0.555
+     - 0.563
+     - 0.376
+     - 0.407
    * - ``clk_fabric``
      - fast
-     - 0.228
-     - 0.232
-     - 0.236
-     - 0.169
-     - 0.182
+     - 0.220
+     - 0.226
+     - 0.230
+     - 0.161
+     - 0.178
 
 Port budgets at the slow corner are 2.9 ns for the capture stream (inputs and ``cap_ready``), 3.2 ns for the
 tap-write stream (outputs and ``tap_ready``) and 10 ns for AHB-Lite, with minimum delays of 0 ns. Inputs are

@@ -127,7 +127,8 @@ Sign-off's reports of the release run give, per mode and corner:
      - as in func
 
 ``scripts/worst_paths.tcl`` with the kit's cell Liberty (see Sign-off from a clean checkout for the offset)
-reads the engine's phase decode into multiplier 1 at +0.001 ns, the tap-write ready at +0.076 ns, the macro
+reads the engine's phase decode into multiplier 1 at +0.001 ns, the tap-write ready at +0.076 ns (+0.051 ns
+once the script reads the parasitics before the constraints, as it does since release 1.1), the macro
 inputs at +0.343 ns, the divider loop at +0.445 ns and the macro reads at +0.961 ns at the slow corner, and
 the sample memory's inputs at +0.014 ns hold at the fast corner. The margin is therefore thinnest on the
 phase decode, which the next steps of that record address first.

@@ -148,3 +148,63 @@ figure that the stage does not produce.
      - 0
      - 0.596
      - Release 1.0
+   * - Release 1.1 first layout (spares, decap)
+     - uncommitted, before bc49a8c
+     - GDS with ECO
+     - -0.050 (kit, flow)
+     - -
+     - +0.043 (flow)
+     - 0
+     - -
+     - 0.612
+     - Release 1.1
+   * - Enable buffer in the ECO
+     - uncommitted, before bc49a8c
+     - GDS with ECO, sign-off --only (constrained FAIL)
+     - +0.138
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 0.612
+     - Release 1.1
+   * - Enable buffers in the clock stage
+     - uncommitted, before bc49a8c
+     - GDS with ECO, sign-off --only (structure FAIL)
+     - +0.269
+     - 0
+     - +0.051
+     - 0
+     - -
+     - 0.612
+     - Release 1.1
+   * - Clean clone, clocked spare flip-flops
+     - bc49a8c
+     - GDS with ECO, sign-off with --record stopped at the DRC
+     - +0.248
+     - 0
+     - +0.030
+     - 0
+     - -
+     - 0.612
+     - Release 1.1
+   * - Record renewed on the release 1.1 layout
+     - a8c48b9
+     - sign-off with --record (PASS), own checks
+     - +0.233
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 0.612
+     - Release 1.1
+   * - Release 1.1, make signoff and --release
+     - e680d45
+     - sign-off (PASS), release (PASS), own checks
+     - +0.233
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 0.612
+     - Release 1.1

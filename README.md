@@ -4,45 +4,53 @@ Tusk-EQ is the recursive-least-squares training equalizer of a four-pair industr
 link training it captures one 64-symbol window of all four pairs and solves each pair's feedforward,
 decision-feedback and near-end crosstalk taps with a least-squares lattice in a-posteriori form, 32 stages per
 pair, then writes the taps to the filter bank. It is one flat IHP SG13G2 block, `tusk_eq`, at 140 MHz, with one
-lattice engine and five SRAM macros.
+lattice engine and five SRAM macros, decap cells over 80% of its free core area and 50 clusters of spare cells
+for metal-only changes.
 
 ![Routed tusk_eq](doc/images/tusk_eq_layout.png)
 
-The routed block (2646 x 662 um): the capture memories and the engine's stage memory along the north edge, the
-coefficient and tap memories along the south edge, and the logic band between them.
+The routed block of release 1.1 (2646 x 662 um): the capture memories and the engine's stage memory along the
+north edge, the coefficient and tap memories along the south edge, and the logic band between them. The blue
+areas are the decap cells' Metal1.
 
-**Release 1.0 is commit 31a3f57, signed off.** Its clean-checkout `make signoff` ended
-`SIGNOFF PASS tusk_eq: 31 passed; not applicable: frozen, levels, faults`, every own check passed, and
-`signoff run signoff/tusk_eq.toml --release` on the same build ended `SIGNOFF PASS` as well (run record
-Release 1.0). The committed views in `views/` are those that `make views` built there.
+**Release 1.1 is commit e680d45, signed off.** In a clone whose build folder started empty, `make signoff`
+ended `SIGNOFF PASS tusk_eq: 31 passed; not applicable: frozen, levels, faults`, every own check passed, and `signoff run signoff/tusk_eq.toml --release` on the same
+build ended `SIGNOFF PASS` with the same 31 checks (run record Release 1.1, which also says how the clone moved from bc49a8c to
+e680d45). The committed views in `views/` are those that `make views` built there.
+
+**Release 1.0 is commit 31a3f57, signed off** (run record Release 1.0). It stays buildable as it is.
 
 ## Targets and results
 
-Figures come from the release 1.0 runs on commit 31a3f57 unless the last column names another run (records in
-`runs/`, table in `runs/runs.rst`).
+Figures come from the release runs of each release (records in `runs/`, table in `runs/runs.rst`); the
+release 1.1 figures are from the record run of a8c48b9 and the release runs of e680d45 on the same layout.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | +0.229 ns worst, slow corner; every mode and corner positive | sign-off |
-| Hold | 0.05 ns uncertainty, slow and fast corners | +0.025 ns worst, fast corner | sign-off |
-| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow, +4.341 ns fast (worst of the three dividers) | `scripts/loop_slack.py` in the same `make signoff` |
-| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | bench run `workload` |
-| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside), 33,024 logic cells at sign-off | Trial synthesis and engine count; sign-off |
-| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um (1,750,488 um2), aspect 4.0004, start 0.5325 | sign-off goals, floorplan check |
-| Static IR drop | 3% per rail | 0.075% (0.9 mV), feed points as in the integration notes | sign-off |
-| Power | | 38.1 mW on the workload, typical corner | sign-off |
-| DRC, LVS | no marker, every pin on its net | DRC 0 markers (main and extra rules), LVS passed | sign-off |
-| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | CI, `make signoff` |
-| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | built by `make views`; LEF, Liberty (func and shift) and SDC committed and equal to the rebuilt ones; `make view-check` passes at both corners | sign-off `rebuilt`, view check |
+| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Run |
+|---|---|---|---|---|
+| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | sign-off |
+| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | sign-off |
+| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | `make revision-margin` in `make signoff` |
+| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | `scripts/loop_slack.py` in `make signoff` |
+| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | `make decap-report` in `make signoff` |
+| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | floorplan check in `make signoff` |
+| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | bench run `workload` |
+| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | sign-off |
+| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | sign-off goals, floorplan check |
+| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | sign-off |
+| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | sign-off |
+| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | sign-off |
+| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | CI, `make signoff` |
+| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | sign-off `rebuilt`, view check |
 
 ## Closed and open
 
-Closed: the specification, interface, design review and integration notes; the bit-exact model and its tests;
-the full RTL (frozen at d94272f); the self-checking testbench (coverage and mutant bars met); the flow from
-synthesis to GDS with scan, the designed clock tree, port antenna diodes, routing and an ECO stage; every
-sign-off check, the release bars included; the project's own checks on the released layout (loop slack,
-floorplan and scan targets, clock skew 0.334 ns slow over all 4,637 sinks with the macro clock pins,
-four-state check, scan shift through all 8 chains, view check).
+Closed: the specification, interface, design review (with the release 1.1 rows H-1 to H-5) and integration
+notes; the bit-exact model and its tests; the full RTL (frozen at d94272f); the self-checking testbench
+(coverage and mutant bars met, locked as released); the flow from synthesis to GDS with scan, the designed clock
+tree, spare-cell clusters, port antenna diodes, decap cells, routing and an ECO stage; every sign-off check, the
+release bars included; the project's own checks on the released layout (loop slack, floorplan, scan and spare
+targets, constraint check with the spares in, clock skew 0.333 ns slow over all 4,737 sinks, four-state check,
+scan shift through all 8 chains, decap coverage, kit-revision margin, view check).
 
 Open (each in `signoff/pending` with its figure, or below):
 
@@ -53,29 +61,32 @@ Open (each in `signoff/pending` with its figure, or below):
   project's own model tests, which the sign-off command does not run.
 - Six mutants survive within the bars; five are argued to be unreachable from the ports and one is caught by a
   unit test only (runs/bench_mutants.rst).
-- The flow reads the kit's cell Liberty (revision 0.1.4) and sign-off the OpenROAD-flow-scripts platform copy
-  (revision 0.1.3). With the kit's cells the engine's phase decode into multiplier 1 keeps +0.001 ns at the slow
-  corner, against sign-off's +0.229 ns worst (run record Release 1.0).
+- The spare flip-flops' clocks are on `clk_core` leaves, not tied low as the plan asked, because sign-off
+  counts a register with a tied clock as unclocked (run record Release 1.1).
+- DRC density is not checked (left to the chip), and no dynamic drop analysis was run.
 
 ## Use
 
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, yosys (with read_slang), OpenROAD, Verilator, Icarus
-Verilog, KLayout, Python 3 with numpy and pytest (`model/requirements.txt`), and the sign-off command `signoff`,
-which is installed on the machine and not part of this repository.
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP SG13G2 platform in
+`$FLOW_HOME` (its wire parasitics and the Liberty copy that sign-off reads), yosys (with read_slang), OpenROAD,
+Verilator, Icarus Verilog, KLayout, ngspice (decap capacitance), Python 3 with numpy and pytest
+(`model/requirements.txt`), and the sign-off command `signoff`, which is installed on the machine and not part
+of this repository.
 
 The test command is `bash .ci/run`. It installs the Python packages and runs `make ci`: the model tests, a check
 that the committed vectors are the model's, the unit tests, the flow scripts' self-tests, `signoff` on the
 bench, coverage and mutants, the flow through global placement with its constraint, macro and supply checks,
-`signoff --early` on the placed database, and the floorplan and scan target check. On the final main it took
-24 minutes on the development machine, most of it in the bench, coverage and mutant builds (10 minutes at
-the RTL freeze).
+`signoff --early` on the placed database, and the floorplan, scan and spare-reservation check. On a8c48b9,
+whose flow and tests are those of release 1.1, it took 24 minutes on the development machine with an empty
+`HOME`, most of it in the bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|
 | `make finish`, `make views` | the flow to the final database, netlist and GDS in `build/flow/final`; the abstract LEF, Liberty of both modes and corners, SPEF of both corners, netlist and hand-off SDC in `build/flow/views` |
-| `make views-update` | copies the built LEF, Liberty and SDC into `views/` and writes the pin table of the integration notes |
+| `make views-update` | copies the built LEF, Liberty and SDC into `views/` and writes the pin and spare tables of the integration notes |
 | `make view-check` | reads the views back into a wrapper at the port budgets and compares the port slacks with the block's, at both corners |
-| `make signoff` | the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan, clock skew and insertion, four-state, scan shift); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan and spares, clock skew and insertion, four-state, scan shift, constraint check with the spares in, decap report, kit-revision margin); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `python3 scripts/spare_cells.py nearest --def build/flow/final/tusk_eq.def --x X --y Y` | the nearest spares of each kind to a point, for a metal-only change |
 | `make model`, `make cases` | the model's tests; the bench vectors in `tests/cases` from the model |
 | `make bench`, `make mutants`, `make coverage` | `signoff` on the testbench |
 | `make picture` | a PNG of the finished layout |
@@ -87,12 +98,12 @@ the RTL freeze).
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | hand-off LEF, Liberty and SDC of release 1.0, generated by `make views-update` |
+| `views/` | hand-off LEF, Liberty and SDC of release 1.1, generated by `make views-update` |
 | `model/` | reference model, slot table, their tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit tests, vectors and own test inputs (`tests/cases`) |
 | `constraints/` | SDC for the functional and the scan shift mode |
 | `flow/` | the Tcl flow library and the block's stage scripts |
-| `scripts/` | the project's own checks and reports (`worst_paths.tcl`: the worst path of each kind per mode and corner) |
+| `scripts/` | the project's own checks and reports (`worst_paths.tcl`: the worst path of each kind per mode and corner; `revision_margin.py`: the same with the kit's cell Liberty against the bars; `decap_report.py`, `spare_cells.py`) |
 | `signoff/` | sign-off configuration, signed-off limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
