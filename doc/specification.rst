@@ -563,7 +563,9 @@ the logic band, which ends in one tap per section of the band. Each tap drives i
 local tree for the free-running registers. The six gated branches (the engine, its three dividers, the capture
 buffer and the tap converter) get trees of their own, and each divider's gate hangs from the engine gate's output.
 Each macro's clock pin has a buffer next to the leaf buffer of its read-data register. The kit's fanout limit of
-8 binds every buffer. ``clk_fabric`` has a small tree in the west zone.
+8 binds every buffer. ``clk_fabric`` has a small tree in the west zone. The tree builder puts each clock gate at
+the root of its own tree, so an enable whose driver ends up more than 100 um from its gate gets a buffer beside
+the driver (six in release 1.1).
 
 Scan
 ----
