@@ -76,9 +76,9 @@ of this repository.
 The test command is `bash .ci/run`. It installs the Python packages and runs `make ci`: the model tests, a check
 that the committed vectors are the model's, the unit tests, the flow scripts' self-tests, `signoff` on the
 bench, coverage and mutants, the flow through global placement with its constraint, macro and supply checks,
-`signoff --early` on the placed database, and the floorplan, scan and spare-reservation check. On a8c48b9,
-whose flow and tests are those of release 1.1, it took 24 minutes on the development machine with an empty
-`HOME`, most of it in the bench, coverage and mutant builds.
+`signoff --early` on the placed database, and the floorplan, scan and spare-reservation check. On ae39f58 it
+took 24 minutes on the development machine with an empty `HOME`, most of it in the bench, coverage and mutant
+builds.
 
 | Command | What it does |
 |---|---|
