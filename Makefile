@@ -99,6 +99,8 @@ flow-script-tests:
 	$(PYTHON) scripts/spare_cells.py --self-test
 	$(PYTHON) scripts/revision_margin.py --self-test
 	$(PYTHON) scripts/decap_report.py --self-test --work $(FLOW_BUILD)/decap_report/self_test
+	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py --self-test
+	$(PYTHON) scripts/net_wiring.py --self-test
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -232,7 +234,7 @@ cases-check: cases
 early: $(FLOW_BUILD)/4_global_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
-ci: model cases-check unit flow-script-tests bench mutants coverage ci-flow early
+ci: model cases-check unit flow-script-tests bench eco-bench mutants coverage ci-flow early
 
 # the chip's feed points for the static drop, regenerated when the top straps move
 .PHONY: power-sources own-checks signoff-run signoff
@@ -277,5 +279,9 @@ signoff-run: $(FINAL).odb $(FINAL).gds $(FINAL).v synth $(VIEWS)
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # own checks after the sign-off run, whose parasitics and figures they read
+# release 1.1's layout and sign-off, then release 1.2's change on it
 signoff: signoff-run
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
+
+include eco/eco.mk

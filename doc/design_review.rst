@@ -166,3 +166,62 @@ before the flow was changed.
      - Sign-off setup no worse than +0.229 ns and hold at least +0.03 ns; the kit's revision measured on
        sign-off's parasitics for each path kind, with bars of +0.05 ns setup and +0.02 ns hold.
      - ``make revision-margin`` (own checks of ``make signoff``), with a self-test.
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (narrow reads as a metal-only change of release 1.1's layout) was reviewed against
+the released project and the sign-off command's rules for frozen designs, equivalence and ECOs before the
+change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - With the RTL and testbench edited in place, synthesis reads the new slave and every stage becomes a new
+       all-layer layout, nothing rebuilds release 1.1's base, the released testbench no longer matches and CI's
+       placement run shares its stage stamps with the change.
+     - high
+     - Release 1.1's RTL, testbench, constraints, flow scripts and sign-off configuration stay as released.
+       The RTL and testbench changes are patches in ``eco/``, applied to a copy under ``build/eco/src`` and
+       synthesised in ``build/eco/synth``. The change has its own sign-off configuration and design file with
+       the same limits and a frozen table.
+     - Clean-checkout ``make signoff`` of the release commit, both configurations; ``lock`` in CI and in both
+       sign-off runs.
+   * - E-2
+     - Destroying the changed nets' wires and running the detailed router moves neighbouring nets and clock
+       wires too, so more masks change than the patch needs and clock arrivals move.
+     - high
+     - Only the patch's nets are routed, in a scratch session from the rewired DEF in which every other net is
+       special wiring. The routed patch nets are spliced back into the DEF of the whole block.
+     - ``eco/`` stage ``6_net_wiring`` (``scripts/net_wiring.py``, with a self-test), frozen ``clock_tree``
+       and ``nets_rerouted``, and the per-layer fingerprints.
+   * - E-3
+     - An antenna violation cannot be listed, and the usual repair adds diodes, which are base-layer cells.
+     - high
+     - Antenna repair by routing only (layer jumpers in global routing). The finishing step of the change fails
+       on any violation.
+     - ``antenna`` and ``frozen`` in the change's sign-off run; the change's finishing step.
+   * - E-4
+     - A spare flip-flop's clock would move to another clock net, and it would be an unscanned register on a
+       tied reset that the own checks leave out by name.
+     - high
+     - No flip-flop in release 1.2. The rewiring step refuses a flip-flop spare.
+     - The patch file and frozen ``clock_tree`` in the change's sign-off run.
+   * - E-5
+     - The change's views differ from release 1.1's, the nearest-spare script would offer used spares, spares and
+       tie nets are dont_touch, a tapped net must stay within the fanout limit of 8, the patch names base nets
+       that must exist as it expects, and ``equiv`` fails on an undecided point.
+     - medium
+     - Views of the change committed under ``eco/views`` with rebuilt entries. The script reads connections
+       and the cluster table marks used spares. The rewiring step checks each named net's driver and loads,
+       clears dont_touch only on what it uses and holds the fanout limit. ``equiv`` was run on the rewired,
+       unrouted database before any routing.
+     - The change's sign-off run (``rebuilt``, ``electrical``, ``equiv``), the script's self-test, and the
+       rewiring step's net checks.

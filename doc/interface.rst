@@ -195,17 +195,22 @@ waits for a product and the order above is fixed.
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[11:0]`` and answers only word accesses (``ahb_hsize`` = 2) at word-aligned
-addresses. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY
-transfers get an OKAY response and do nothing. ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``,
-``ahb_htrans[0]`` and the write data bits that no register field holds are not used.
+The slave decodes ``ahb_haddr[11:0]``. It answers word accesses (``ahb_hsize`` = 2) at word-aligned
+addresses, and from release 1.2 on also narrow reads: a byte read (``ahb_hsize`` = 0) at any address, or a
+halfword read (``ahb_hsize`` = 1) with ``ahb_haddr[0]`` = 0. A narrow read is answered exactly like the word read
+of the word that holds it, with the whole register on all four byte lanes of ``ahb_hrdata``, and the master
+takes its own lanes. Release 1.1 answers narrow reads with ERROR. A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY transfers get an OKAY response and do nothing.
+``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]`` and the write data bits that no register
+field holds are not used.
 
-Reads, and writes to STATUS, ID and unmapped addresses, get a zero-wait OKAY response. Word writes to CONFIG and
+Word and narrow reads, and writes to STATUS, ID and unmapped addresses, get a zero-wait OKAY response. Word writes to CONFIG and
 COMMAND take one wait state (``ahb_hreadyout`` low, ``ahb_hresp`` OKAY), because whether they are errors depends
 on the write data, which arrives in the data phase. They then complete with OKAY or with the two-cycle ERROR
-response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). A sub-word or unaligned access to any
-address gets the ERROR response at once, without the wait state. An access listed as an error below has no
-effect.
+response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Every other access that is not a word
+access at a word-aligned address or a narrow read (a sub-word or unaligned write, an unaligned halfword or
+word read, a read wider than a word) gets the ERROR response at once, without the wait state, at any address. An access listed
+as an error below has no effect, and the read data of a read that gets ERROR is not defined.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +238,9 @@ effect.
    * - 0x00C
      - ID
      - read
-     - 0x5445_5131
-     - Block identifier
+     - 0x5445_5132
+     - Block identifier. [7:0] is the layout revision: 0x31 in release 1.1 (ID 0x5445_5131), 0x32 from
+       release 1.2 on.
    * - others
      - 
      - read 0, writes ignored
@@ -280,7 +286,10 @@ Error responses:
 
 - a CONFIG write whose K field is 0, 1 or 2 (the whole write is ignored),
 - a COMMAND write with START = 1 while BUSY or CORE_RESET is 1,
-- any access with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other than 0.
+- any write with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other than 0,
+- a read with ``ahb_hsize`` 3 to 7, a halfword read with ``ahb_haddr[0]`` = 1, or a word read with
+  ``ahb_haddr[1:0]`` other than 0 (release 1.1: any read with ``ahb_hsize`` other than 2, or with
+  ``ahb_haddr[1:0]`` other than 0).
 
 A COMMAND write with START = 0 does nothing.
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Find the spare cells nearest a point of the final layout, or tabulate their clusters."""
+"""Find the free spare cells nearest a point of the final layout, list the used ones, or tabulate their clusters."""
 
 import argparse
 import os
@@ -8,20 +8,21 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# master: kind, width (um), inputs
-# widths are typed in from the kit's cell LEF, so that the DEF alone gives each cell centre
+# master: kind, width (um), input pins, output pins
+# widths and pins are typed in from the kit's cell LEF, so that the DEF alone gives each cell centre and pin list
 MASTERS = {
-    "sg13g2_inv_2": ("inv", 1.92, 1),
-    "sg13g2_buf_2": ("buf", 2.40, 1),
-    "sg13g2_nand2_1": ("nand2", 1.92, 2),
-    "sg13g2_nor2_1": ("nor2", 1.92, 2),
-    "sg13g2_a21oi_1": ("aoi21", 2.40, 3),
-    "sg13g2_o21ai_1": ("oai21", 2.40, 3),
-    "sg13g2_mux2_1": ("mux2", 4.80, 3),
-    "sg13g2_dfrbp_1": ("dff", 13.92, 3),
-    "sg13g2_tielo": ("tie", 1.92, 0),
-    "sg13g2_tiehi": ("tie", 1.92, 0),
+    "sg13g2_inv_2": ("inv", 1.92, ("A",), ("Y",)),
+    "sg13g2_buf_2": ("buf", 2.40, ("A",), ("X",)),
+    "sg13g2_nand2_1": ("nand2", 1.92, ("A", "B"), ("Y",)),
+    "sg13g2_nor2_1": ("nor2", 1.92, ("A", "B"), ("Y",)),
+    "sg13g2_a21oi_1": ("aoi21", 2.40, ("A1", "A2", "B1"), ("Y",)),
+    "sg13g2_o21ai_1": ("oai21", 2.40, ("A1", "A2", "B1"), ("Y",)),
+    "sg13g2_mux2_1": ("mux2", 4.80, ("A0", "A1", "S"), ("X",)),
+    "sg13g2_dfrbp_1": ("dff", 13.92, ("D", "RESET_B", "CLK"), ("Q", "Q_N")),
+    "sg13g2_tielo": ("tie", 1.92, (), ("L_LO",)),
+    "sg13g2_tiehi": ("tie", 1.92, (), ("L_HI",)),
 }
+SUPPLY_PINS = ("VDD", "VSS")
 ROW_HEIGHT = 3.78
 KINDS = {
     "inv": "inverter",
@@ -35,9 +36,28 @@ KINDS = {
 }
 SPARE_NAME = re.compile(r"^spare_c(\d\d)_(%s|tie)_?\d+$" % "|".join(KINDS))
 
+# a spare flip-flop's clock hangs on a clk_core leaf from the clock stage on, so its net tells nothing about use
+# and only the data input, the reset and the outputs decide
+CLOCK_PIN = "CLK"
+
 
 class SpareError(Exception):
     pass
+
+
+def section(text, keyword, required=True):
+    header = re.search(r"^[ \t]*%s[ \t]+(\d+)[ \t]*;" % keyword, text, re.M)
+    if not header:
+        if required:
+            raise SpareError("no %s section" % keyword)
+        return []
+    end = re.compile(r"^[ \t]*END[ \t]+%s\b" % keyword, re.M).search(text, header.end())
+    if not end:
+        raise SpareError("no END %s" % keyword)
+    entries = [entry for entry in text[header.end():end.start()].split(";") if entry.strip()]
+    if len(entries) != int(header.group(1)):
+        raise SpareError("%s declares %s entries, %d found" % (keyword, header.group(1), len(entries)))
+    return entries
 
 
 def parse_component(entry):
@@ -58,6 +78,86 @@ def parse_component(entry):
     return words[1], words[2], location
 
 
+def parse_net(entry, keyword):
+    words = entry.split()
+    if len(words) < 2 or words[0] != "-":
+        raise SpareError("cannot parse %s entry '%s'" % (keyword, " ".join(words)[:120]))
+    pins = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        close = words.index(")", index) if ")" in words[index:] else -1
+        group = words[index + 1:close]
+        if close < 0 or len(group) < 2 or (len(group) > 2 and group[2] != "+"):
+            raise SpareError("cannot parse the connections of %s net '%s'" % (keyword, words[1]))
+        pins.append((group[0], group[1]))
+        index = close + 1
+    if index < len(words) and words[index] != "+":
+        raise SpareError("cannot parse the connections of %s net '%s'" % (keyword, words[1]))
+    return words[1], pins
+
+
+def read_nets(text):
+    nets = []
+    for keyword, required in (("SPECIALNETS", False), ("NETS", True)):
+        for entry in section(text, keyword, required):
+            # parse only nets that name a spare or connect a pin of every instance, because reading the
+            # routing of every net would take most of the run time
+            head = entry.find("+")
+            if "spare_" in entry or entry.find("*", 0, head if head >= 0 else len(entry)) >= 0:
+                nets.append(parse_net(entry, keyword))
+    return nets
+
+
+def signal_pins(master):
+    kind, width, inputs, outputs = MASTERS[master]
+    return inputs + outputs
+
+
+def connect(cells, nets):
+    spares = {cell["name"]: cell for cell in cells}
+    tie_nets = set()
+    for net, pins in nets:
+        for instance, pin in pins:
+            if instance == "*":
+                targets = [cell for cell in cells if pin in signal_pins(cell["master"])]
+            elif instance in spares:
+                targets = [spares[instance]]
+            elif instance.startswith("spare_"):
+                raise SpareError("net %s connects %s, which is not a spare cell of COMPONENTS" % (net, instance))
+            else:
+                continue
+            for cell in targets:
+                if pin in SUPPLY_PINS:
+                    continue
+                if pin not in signal_pins(cell["master"]):
+                    raise SpareError("net %s connects pin %s of %s, which its master %s does not have"
+                                     % (net, pin, cell["name"], cell["master"]))
+                if cell["pins"].get(pin, net) != net:
+                    raise SpareError("pin %s of %s is on two nets, %s and %s"
+                                     % (pin, cell["name"], cell["pins"][pin], net))
+                cell["pins"][pin] = net
+                if cell["kind"] == "tie":
+                    tie_nets.add(net)
+
+    floating = []
+    for cell in cells:
+        if cell["kind"] == "tie":
+            continue
+        kind, width, inputs, outputs = MASTERS[cell["master"]]
+        for pin in inputs:
+            net = cell["pins"].get(pin)
+            if net is None:
+                floating.append("%s %s" % (cell["name"], pin))
+            elif pin != CLOCK_PIN and net not in tie_nets:
+                cell["used"] = True
+        if any(pin in cell["pins"] for pin in outputs):
+            cell["used"] = True
+    if floating:
+        raise SpareError("%d spare input%s on no net (floating): %s%s" % (
+            len(floating), "" if len(floating) == 1 else "s", ", ".join(floating[:6]),
+            ", ..." if len(floating) > 6 else ""))
+
+
 def read_def(text):
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     if not units:
@@ -67,15 +167,9 @@ def read_def(text):
     if not die:
         raise SpareError("no rectangular DIEAREA")
     die = [int(value) / scale for value in die.groups()]
-    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS\b", text, re.M | re.S)
-    if not section:
-        raise SpareError("no COMPONENTS section with its END")
-    entries = [entry for entry in section.group(2).split(";") if entry.strip()]
-    if len(entries) != int(section.group(1)):
-        raise SpareError("COMPONENTS declares %s entries, %d found" % (section.group(1), len(entries)))
 
     cells = []
-    for entry in entries:
+    for entry in section(text, "COMPONENTS"):
         name, master, location = parse_component(entry)
         if not name.startswith("spare_"):
             continue
@@ -84,7 +178,7 @@ def read_def(text):
             raise SpareError("spare name '%s' does not read spare_c<NN>_<kind><n>" % name)
         if master not in MASTERS:
             raise SpareError("spare '%s' has master %s, which is not a spare or tie master" % (name, master))
-        kind, width, inputs = MASTERS[master]
+        kind, width = MASTERS[master][:2]
         if kind != match.group(2):
             raise SpareError("spare '%s' is named %s but its master %s is %s" % (name, match.group(2), master, kind))
         if location is None:
@@ -92,12 +186,15 @@ def read_def(text):
         x, y, orient = location
         width, height = (ROW_HEIGHT, width) if orient in ("E", "W", "FE", "FW") else (width, ROW_HEIGHT)
         cells.append({"name": name, "master": master, "kind": kind, "cluster": int(match.group(1)),
-                      "box": (x / scale, y / scale, x / scale + width, y / scale + height)})
+                      "box": (x / scale, y / scale, x / scale + width, y / scale + height),
+                      "pins": {}, "used": False})
     if not any(cell["kind"] != "tie" for cell in cells):
         raise SpareError("no spare cells in the layout")
     missing = [kind for kind in KINDS if not any(cell["kind"] == kind for cell in cells)]
     if missing:
         raise SpareError("no spare of kind %s" % ", ".join(missing))
+
+    connect(cells, read_nets(text))
     return die, cells
 
 
@@ -114,20 +211,42 @@ def nearest(die, cells, x, y, count):
     for kind in KINDS:
         found = []
         for cell in cells:
-            if cell["kind"] != kind:
+            if cell["kind"] != kind or cell["used"]:
                 continue
             cell_x, cell_y = centre(cell["box"])
             found.append((abs(cell_x - x) + abs(cell_y - y), cell["name"], cell["master"], cell_x, cell_y))
+        if not found:
+            rows.append((KINDS[kind], None, None, None, None, None))
         for distance, name, master, cell_x, cell_y in sorted(found)[:count]:
             rows.append((KINDS[kind], name, master, cell_x, cell_y, distance))
-    return rows
+    skipped = sum(cell["used"] for cell in cells)
+    return rows, skipped
 
 
-def format_nearest(rows, x, y, source):
-    lines = ["spare cells nearest (%.2f, %.2f) um in %s" % (x, y, source),
+def format_nearest(rows, skipped, x, y, source):
+    lines = ["free spare cells nearest (%.2f, %.2f) um in %s, %d used spare%s skipped"
+             % (x, y, source, skipped, "" if skipped == 1 else "s"),
              "%-14s %-24s %-16s %10s %10s %10s" % ("kind", "instance", "master", "x (um)", "y (um)", "distance")]
     for row in rows:
-        lines.append("%-14s %-24s %-16s %10.3f %10.3f %10.3f" % row)
+        if row[1] is None:
+            lines.append("%-14s no free spare" % row[0])
+        else:
+            lines.append("%-14s %-24s %-16s %10.3f %10.3f %10.3f" % row)
+    return "\n".join(lines) + "\n"
+
+
+def pin_list(cell):
+    return " ".join("%s=%s" % (pin, cell["pins"].get(pin, "(open)")) for pin in signal_pins(cell["master"]))
+
+
+def format_used(cells, source):
+    spares = [cell for cell in cells if cell["kind"] != "tie"]
+    used = sorted((cell for cell in spares if cell["used"]), key=lambda cell: cell["name"])
+    lines = ["used spare cells in %s: %s of %d" % (source, len(used) or "none", len(spares))]
+    if used:
+        lines.append("%-24s %-16s %s" % ("instance", "master", "pins"))
+    for cell in used:
+        lines.append("%-24s %-16s %s" % (cell["name"], cell["master"], pin_list(cell)))
     return "\n".join(lines) + "\n"
 
 
@@ -138,8 +257,14 @@ def clusters(cells):
         box = (min(cell["box"][0] for cell in members), min(cell["box"][1] for cell in members),
                max(cell["box"][2] for cell in members), max(cell["box"][3] for cell in members))
         counts = [sum(cell["kind"] == kind for cell in members) for kind in list(KINDS) + ["tie"]]
-        table.append((number, box, counts))
+        used = [sum(cell["kind"] == kind and cell["used"] for cell in members) for kind in list(KINDS) + ["tie"]]
+        names = sorted(cell["name"] for cell in members if cell["used"])
+        table.append((number, box, counts, used, names))
     return table
+
+
+def count_cell(count, used):
+    return "     - %d (%d used)" % (count, used) if used else "     - %d" % count
 
 
 def format_table(cells, source):
@@ -155,16 +280,26 @@ def format_table(cells, source):
         "     - Bounding box (um)",
     ]
     lines += ["     - %s" % kind for kind in KINDS]
-    lines.append("     - Tie cells")
+    lines += ["     - Tie cells", "     - Used"]
     totals = [0] * (len(KINDS) + 1)
-    for number, box, counts in clusters(cells):
+    used_totals = [0] * (len(KINDS) + 1)
+    used_names = []
+    for number, box, counts, used, names in clusters(cells):
         centre_x, centre_y = centre(box)
         lines += ["   * - %02d" % number, "     - %.2f" % centre_x, "     - %.2f" % centre_y,
                   "     - %.2f, %.2f to %.2f, %.2f" % box]
-        lines += ["     - %d" % count for count in counts]
+        lines += [count_cell(count, used_count) for count, used_count in zip(counts, used)]
+        lines.append("     - %s" % (", ".join(name[len("spare_c00_"):] for name in names) or "none"))
         totals = [total + count for total, count in zip(totals, counts)]
+        used_totals = [total + count for total, count in zip(used_totals, used)]
+        used_names += names
     lines += ["   * - all", "     - ", "     - ", "     - "]
-    lines += ["     - %d" % total for total in totals]
+    lines += [count_cell(total, used_total) for total, used_total in zip(totals, used_totals)]
+    lines += ["     - %d" % len(used_names), ""]
+    if used_names:
+        lines.append("Spare cells used in this layout: %s." % ", ".join("``%s``" % name for name in used_names))
+    else:
+        lines.append("No spare cell is used in this layout.")
     return "\n".join(lines) + "\n"
 
 
@@ -186,38 +321,66 @@ def component(name, master, x, y, orient="N", status="FIXED", units=2000):
     return "- %s %s + %s ( %d %d ) %s" % (name, master, status, round(x * units), round(y * units), orient)
 
 
+def net(name, *pins):
+    connections = " ".join("( %s %s )" % pin for pin in pins)
+    routing = "+ ROUTED Metal2 ( 2000 4000 ) ( * 9000 )\n      NEW Metal1 ( 2000 4000 ) Via1_XY"
+    return "- %s %s + USE SIGNAL\n      %s" % (name, connections, routing)
+
+
 def cluster_entries(number, x, y, separator):
-    entries = []
+    components = []
+    nets = []
     offset = 0.0
-    for master, (kind, width, inputs) in MASTERS.items():
+    ties = 0
+    for master, (kind, width, inputs, outputs) in MASTERS.items():
         if kind == "tie":
             continue
-        entries.append(component("spare_c%02d_%s%s1" % (number, kind, separator), master, x + offset, y))
-        for tie in range(inputs):
-            entries.append(component("spare_c%02d_tie%d" % (number, len(entries)), "sg13g2_tielo", x + offset,
-                                     y + ROW_HEIGHT, "FS"))
+        name = "spare_c%02d_%s%s1" % (number, kind, separator)
+        components.append(component(name, master, x + offset, y))
+        for pin in inputs:
+            if pin == CLOCK_PIN:
+                continue
+            ties += 1
+            tie = "spare_c%02d_tie%d" % (number, ties)
+            components.append(component(tie, "sg13g2_tielo", x + offset, y + ROW_HEIGHT, "FS"))
+            nets.append(net(tie + "_net", (name, pin), (tie, "L_LO")))
         offset += width
-    return entries
+    return components, nets
 
 
-def layout(entries, count=None, units="UNITS DISTANCE MICRONS 2000 ;", die="DIEAREA ( 0 0 ) ( 800000 200000 ) ;"):
-    body = "\n".join("    %s ;" % entry for entry in entries)
-    return "VERSION 5.8 ;\nDESIGN tiny ;\n%s\n%s\nCOMPONENTS %d ;\n%s\nEND COMPONENTS\nEND DESIGN\n" % (
-        units, die, len(entries) if count is None else count, body)
+def layout(components, nets, count=None, net_count=None, supply="", units="UNITS DISTANCE MICRONS 2000 ;",
+           die="DIEAREA ( 0 0 ) ( 800000 200000 ) ;"):
+    text = "VERSION 5.8 ;\nDESIGN tiny ;\n%s\n%s\nCOMPONENTS %d ;\n%s\nEND COMPONENTS\n" % (
+        units, die, len(components) if count is None else count,
+        "\n".join("    %s ;" % entry for entry in components))
+    text += ("SPECIALNETS 2 ;\n    - VDD ( * VDD ) + USE POWER\n      + ROUTED Metal1 480 + SHAPE FOLLOWPIN ( 0 7560 ) "
+             "( 800000 7560 ) ;\n    - VSS ( * VSS ) %s+ USE GROUND\n      + ROUTED Metal1 480 + SHAPE FOLLOWPIN "
+             "( 0 0 ) ( 800000 0 ) ;\nEND SPECIALNETS\n" % supply)
+    if nets is not None:
+        text += "NETS %d ;\n%s\nEND NETS\n" % (len(nets) if net_count is None else net_count,
+                                              "\n".join("    %s ;" % entry for entry in nets))
+    return text + "END DESIGN\n"
 
 
 def self_test():
     logic = [component("u_core.u_add_1", "sg13g2_xor2_1", 150, 40), "- u_core.u_loose sg13g2_buf_1 + UNPLACED",
-             "- u_core.u_held sg13g2_dfrbp_1 + SOURCE NETLIST\n      + PLACED ( 400000 80000 ) FS"]
-    entries = cluster_entries(0, 100, 50, "_") + cluster_entries(1, 300, 50, "") + logic
+             "- u_core.u_held sg13g2_dfrbp_1 + SOURCE NETLIST\n      + PLACED ( 400000 80000 ) FS",
+             component("u_core.u_leaf", "sg13g2_buf_8", 200, 60)]
+    first, first_nets = cluster_entries(0, 100, 50, "_")
+    second, second_nets = cluster_entries(1, 300, 50, "")
     entries = [entry.replace(" + FIXED", "\n      + SOURCE DIST + FIXED") if "c01_dff" in entry else entry
-               for entry in entries]
-    good = layout(entries)
+               for entry in first + second + logic]
+    nets = first_nets + second_nets + [
+        net("u_core.sum", ("u_core.u_add_1", "X"), ("u_core.u_held", "D")),
+        net("u_core.carry", ("u_core.u_loose", "X"), ("u_core.u_add_1", "B")),
+        net("clknet_leaf_0", ("u_core.u_leaf", "X"), ("u_core.u_held", "CLK"), ("spare_c00_dff_1", "CLK"),
+            ("spare_c01_dff1", "CLK"))]
+    good = layout(entries, nets)
     inverter = "spare_c00_inv_1 sg13g2_inv_2 + FIXED ( 200000 100000 ) N"
     faults = [
         ("point outside the die", good, (401, 50)),
-        ("no spares", layout(logic), None),
-        ("kind missing", layout([entry for entry in entries if "mux2" not in entry]), None),
+        ("no spares", layout(logic, nets[-3:]), None),
+        ("kind missing", layout([entry for entry in entries if "mux2" not in entry], nets), None),
         ("unparsed entry", good.replace(inverter, inverter.replace(") N", "N")), None),
         ("unparsed entry without a master", good.replace(inverter, "spare_c00_inv_1 + FIXED ( 200000 100000 ) N"),
          None),
@@ -225,34 +388,89 @@ def self_test():
         ("master of another kind", good.replace(inverter, inverter.replace("inv_2", "buf_2")), None),
         ("spare not placed", good.replace(inverter, "spare_c00_inv_1 sg13g2_inv_2 + UNPLACED"), None),
         ("name without a cluster", good.replace("spare_c00_inv_1", "spare_inv_1"), None),
-        ("entry count short", layout(entries, count=len(entries) + 1), None),
+        ("entry count short", layout(entries, nets, count=len(entries) + 1), None),
         ("no END COMPONENTS", good.replace("END COMPONENTS", ""), None),
-        ("no UNITS", layout(entries, units=""), None),
-        ("polygon die", layout(entries, die="DIEAREA ( 0 0 ) ( 800000 0 ) ( 800000 200000 ) ( 0 200000 ) ;"),
+        ("no UNITS", layout(entries, nets, units=""), None),
+        ("polygon die", layout(entries, nets, die="DIEAREA ( 0 0 ) ( 800000 0 ) ( 800000 200000 ) ( 0 200000 ) ;"),
          None),
+        ("input floating", good.replace("( spare_c00_mux2_1 S ) ", ""), None),
+        ("flip-flop clock floating", good.replace(" ( spare_c01_dff1 CLK )", ""), None),
+        ("no NETS", layout(entries, None), None),
+        ("net count short", layout(entries, nets, net_count=len(nets) + 1), None),
+        ("no END NETS", good.replace("END NETS", ""), None),
+        ("unparsed net entry", good.replace("( spare_c00_inv_1 A )", "( spare_c00_inv_1 A"), None),
+        ("pin on two nets", good.replace("( u_core.u_held D )", "( u_core.u_held D ) ( spare_c00_inv_1 A )"), None),
+        ("pin of every instance on a supply", layout(entries, nets, supply="( * A ) "), None),
+        ("pin that the master lacks", good.replace("( spare_c01_inv1 A )", "( spare_c01_inv1 Z )"), None),
+        ("net to a spare not in COMPONENTS", good.replace("( u_core.u_held D )",
+                                                          "( u_core.u_held D ) ( spare_c05_inv1 A )"), None),
     ]
     failures = []
 
     try:
         die, cells = read_def(good)
-        rows = nearest(die, cells, 110, 50, 2)
-        first = {row[0]: row for row in rows[::2]}
-        second = {row[0]: row for row in rows[1::2]}
-        if die != [0, 0, 400, 100] or len(rows) != 2 * len(KINDS):
-            failures.append("good: die %s and %d rows, expected 400 x 100 um and %d" % (die, len(rows), 2 * len(KINDS)))
-        elif any(not row[1].startswith("spare_c00_") for row in first.values()) or \
-                any(not row[1].startswith("spare_c01_") for row in second.values()):
-            failures.append("good: nearest spares not in cluster 00, then 01")
-        elif abs(first["inverter"][5] - 10.93) > 1e-6 or abs(first["flip-flop"][3] - 124.72) > 1e-6:
-            failures.append("good: inverter at %.3f um, flip-flop centre x %.3f um, expected 10.930 and 124.720"
-                            % (first["inverter"][5], first["flip-flop"][3]))
+        rows, skipped = nearest(die, cells, 110, 50, 2)
+        closest = {row[0]: row for row in rows[::2]}
+        second_closest = {row[0]: row for row in rows[1::2]}
+        if die != [0, 0, 400, 100] or len(rows) != 2 * len(KINDS) or skipped:
+            failures.append("every spare free: die %s, %d rows and %d skipped, expected 400 x 100 um, %d and 0"
+                            % (die, len(rows), skipped, 2 * len(KINDS)))
+        elif any(not row[1].startswith("spare_c00_") for row in closest.values()) or \
+                any(not row[1].startswith("spare_c01_") for row in second_closest.values()):
+            failures.append("every spare free: nearest spares not in cluster 00, then 01")
+        elif abs(closest["inverter"][5] - 10.93) > 1e-6 or abs(closest["flip-flop"][3] - 124.72) > 1e-6:
+            failures.append("every spare free: inverter at %.3f um, flip-flop centre x %.3f um, expected 10.930 "
+                            "and 124.720" % (closest["inverter"][5], closest["flip-flop"][3]))
         table = format_table(cells, "tiny.def")
         if "   * - 01\n     - 315.84\n     - 53.78\n     - 300.00, 50.00 to 331.68, 57.56\n" + \
-                "     - 1\n" * 8 + "     - 18\n" not in table or "     - 36\n" not in table:
-            failures.append("good: cluster table differs from the expected")
-        print("self-test: %-34s %s" % ("good layout", "FAIL" if failures else "pass"))
+                "     - 1\n" * 8 + "     - 17\n     - none\n" not in table or \
+                "     - 34\n     - 0\n\nNo spare cell is used in this layout.\n" not in table:
+            failures.append("every spare free: cluster table differs from the expected")
+        if format_used(cells, "tiny.def") != "used spare cells in tiny.def: none of 16\n":
+            failures.append("every spare free: used list is not empty")
+        print("self-test: %-34s %s" % ("every spare free", "FAIL" if failures else "pass"))
     except SpareError as error:
-        failures.append("good: %s" % error)
+        failures.append("every spare free: %s" % error)
+
+    # the spare's tie cell stays behind with an open output, as the metal-only change leaves it
+    through_input = good.replace("( spare_c00_nand2_1 A ) ", "").replace(
+        "( u_core.u_held D )", "( u_core.u_held D ) ( spare_c00_nand2_1 A )")
+    uses = [
+        ("used through an input", through_input, "spare_c00_nand2_1",
+         "spare_c00_nand2_1        sg13g2_nand2_1   A=u_core.sum B=spare_c00_tie4_net Y=(open)"),
+        ("used through its output", layout(entries, nets + [net("u_core.fix", ("spare_c01_inv1", "Y"),
+                                                                 ("u_core.u_add_1", "A"))]), "spare_c01_inv1",
+         "spare_c01_inv1           sg13g2_inv_2     A=spare_c01_tie1_net Y=u_core.fix"),
+        ("used through a supply net", layout(entries, [entry.replace("( spare_c01_buf1 A ) ", "") for entry in nets],
+                                             supply="( spare_c01_buf1 A ) "), "spare_c01_buf1",
+         "spare_c01_buf1           sg13g2_buf_2     A=VSS X=(open)"),
+    ]
+    for label, text, spare, listing in uses:
+        try:
+            die, cells = read_def(text)
+            used = [cell["name"] for cell in cells if cell["used"]]
+            kind = KINDS[SPARE_NAME.match(spare).group(2)]
+            rows, skipped = nearest(die, cells, 110, 50, 1)
+            offered = [row[1] for row in rows if row[0] == kind]
+            table = format_table(cells, "tiny.def")
+            if used != [spare]:
+                failures.append("%s: used spares %s, expected %s" % (label, used, spare))
+            elif skipped != 1 or offered == [spare] or not offered[0].startswith("spare_c01_" if "c00" in spare
+                                                                                   else "spare_c00_"):
+                failures.append("%s: nearest offered %s with %d skipped" % (label, offered, skipped))
+            elif listing not in format_used(cells, "tiny.def"):
+                failures.append("%s: used list lacks '%s'" % (label, listing))
+            elif "     - 1 (1 used)\n" not in table or "     - 2 (1 used)\n" not in table or \
+                    "     - %s\n" % spare[len("spare_c00_"):] not in table or \
+                    "Spare cells used in this layout: ``%s``.\n" % spare not in table:
+                failures.append("%s: cluster table does not mark %s" % (label, spare))
+            else:
+                print("self-test: %-34s pass: %s used, nearest %s %s, %d skipped" % (label, spare, kind,
+                                                                                     offered[0], skipped))
+                continue
+        except SpareError as error:
+            failures.append("%s: %s" % (label, error))
+        print("self-test: %-34s FAIL" % label)
 
     for label, text, point in faults:
         try:
@@ -273,11 +491,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--self-test", action="store_true", help="good and faulty layouts built in memory")
     commands = parser.add_subparsers(dest="command")
-    finder = commands.add_parser("nearest", help="the nearest spares of each kind to a point")
+    finder = commands.add_parser("nearest", help="the nearest free spares of each kind to a point")
     finder.add_argument("--def", dest="layout", required=True)
     finder.add_argument("--x", type=float, required=True, help="um from the die origin")
     finder.add_argument("--y", type=float, required=True, help="um from the die origin")
     finder.add_argument("--count", type=int, default=2)
+    lister = commands.add_parser("used", help="every used spare with its master and the nets on its pins")
+    lister.add_argument("--def", dest="layout", required=True)
     writer = commands.add_parser("table", help="reStructuredText table of the clusters")
     writer.add_argument("--def", dest="layout", required=True)
     writer.add_argument("--out", required=True)
@@ -286,13 +506,15 @@ def main():
     if arguments.self_test:
         return self_test()
     if not arguments.command:
-        parser.error("give nearest, table or --self-test")
+        parser.error("give nearest, used, table or --self-test")
 
     try:
         die, cells = load(arguments.layout)
         if arguments.command == "nearest":
-            rows = nearest(die, cells, arguments.x, arguments.y, arguments.count)
-            sys.stdout.write(format_nearest(rows, arguments.x, arguments.y, shown(arguments.layout)))
+            rows, skipped = nearest(die, cells, arguments.x, arguments.y, arguments.count)
+            sys.stdout.write(format_nearest(rows, skipped, arguments.x, arguments.y, shown(arguments.layout)))
+        elif arguments.command == "used":
+            sys.stdout.write(format_used(cells, shown(arguments.layout)))
         else:
             with open(arguments.out, "w") as target:
                 target.write(format_table(cells, shown(arguments.layout)))

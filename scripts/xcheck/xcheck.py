@@ -33,8 +33,8 @@ def run_netlist(netlist, build, delay_ns, plusargs):
     return kit_models.compile_and_run(build, TOP, sources, plusargs)
 
 
-def run_rtl(build, plusargs):
-    design = json.loads((ROOT / "design.json").read_text())
+def run_rtl(build, plusargs, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     rtl = [ROOT / name for name in design["files"]]
     sources = [BENCH] + kit_models.CELL_MODELS + kit_models.macro_models(rtl) + rtl
     return kit_models.compile_and_run(build, TOP, sources, plusargs)
@@ -68,7 +68,8 @@ def self_test(delay_ns):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/flow/tusk_eq/1_synth.v", help="gate-level netlist of tusk_eq")
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json instead of a netlist")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of the design file instead of a netlist")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL --rtl simulates")
     parser.add_argument("--q-delay", type=float, default=0.1,
                         help="output delay of every flop and latch in ns, 0 for the kit's zero-delay models")
     parser.add_argument("--build", help="build folder (default build/verify/xcheck/NAME)")
@@ -81,8 +82,8 @@ def main():
             return self_test(arguments.q_delay)
         if arguments.rtl:
             build = Path(arguments.build) if arguments.build else BUILD / "rtl"
-            print("xcheck: RTL of design.json")
-            log, compile_seconds, run_seconds = run_rtl(build, arguments.plusargs)
+            print("xcheck: RTL of %s" % arguments.design)
+            log, compile_seconds, run_seconds = run_rtl(build, arguments.plusargs, arguments.design)
         else:
             netlist = Path(arguments.netlist)
             if not netlist.is_file():
