@@ -8,9 +8,19 @@ the chip's top level needs to place, connect, power and time it.
 Views
 -----
 
-The views in ``views/`` are committed, and every whole sign-off run compares them with the ones that
-``make views`` builds from the final database. The other views are rebuilt by ``make finish`` and
-``make views`` and are not committed.
+Two mask sets exist. Release 1.1's views are in ``views/``. Release 1.2 is a metal-only change of release
+1.1's layout, and its views are in ``eco/views/`` with the same file names. A chip that takes release 1.2 must
+take all of its views, GDS and netlist together, because the patch changes the netlist and the Metal1 to Metal5
+and Via1 to Via4 layers. The outline, pins, pin order, base layers, clock tree and port budgets are release
+1.1's, so the placement, the pin connections, the supply connections and the clock balance at the top do not
+change. What software sees changes in two places: byte and even halfword reads are answered OKAY with the whole
+register on all lanes, and ID reads 0x5445_5132 in place of 0x5445_5131, so that firmware can tell the mask
+sets apart.
+
+The committed views are compared, at every whole sign-off run, with the ones that ``make views`` (release 1.1)
+and ``make eco-views`` (release 1.2) build from their final databases. The other views are rebuilt by
+``make finish`` and ``make views``, or ``make eco`` and ``make eco-views``, and are not committed. The table
+names release 1.1's files.
 
 .. list-table::
    :header-rows: 1
@@ -419,20 +429,26 @@ The spares are part of the final netlist and of LVS. They are outside the scan c
 are plain flops and are not counted in the chain lengths above, so logic built from spares is not covered by
 scan. Because every spare data input is a constant, no spare is on a timed path.
 
-The nearest spares of each kind to a point of the block are listed by ``scripts/spare_cells.py``. The point is
+Release 1.2 uses seven spares of cluster 27 (see the specification's section on the metal-only change). The
+nearest-spare script reads the DEF's connections as well as its components. A spare is used when one of its
+inputs is on a net that no spare tie cell drives, or its output is on a net; a spare flip-flop's clock does not
+count, since every spare flip-flop's clock is on a ``clk_core`` leaf. A spare input on no net is an error.
+
+The nearest free spares of each kind to a point of the block are listed by ``scripts/spare_cells.py``. The point is
 given in um from the block's lower left corner, as in the pin table, and the script reads the final DEF, for
 example::
 
    python3 scripts/spare_cells.py nearest --def build/flow/final/tusk_eq.def --x 1320 --y 330 --count 3
 
-For every kind it prints the nearest spares (two unless ``--count`` is given) with instance name, master,
-cell centre and Manhattan distance. The kind is taken from the master, not from the name. The script stops
+For every kind it prints the nearest free spares (two unless ``--count`` is given) with instance name, master,
+cell centre and Manhattan distance, and says how many used spares it skipped. ``spare_cells.py used`` lists every
+used spare with the nets on its pins. The kind is taken from the master, not from the name. The script stops
 with exit status 1 on a point outside the die, on a layout without spares or without any spare of one kind,
-on a COMPONENTS entry that it cannot read, and on a spare whose master is not one of those above or does not
-match its name.
+on a COMPONENTS or NETS entry that it cannot read, on a spare input on no net, and on a spare whose master is
+not one of those above or does not match its name.
 
-The clusters of the final layout are listed below with the centre and bounding box of their cell outlines,
-the number of spares of each kind and the number of tie cells.
+The clusters of release 1.2's final layout are listed below with the centre and bounding box of their cell
+outlines, the number of spares of each kind with the used ones, and the number of tie cells.
 
 .. include:: integration_spares.rst
 

@@ -969,6 +969,89 @@ means another review and another closure of the layout for a gain that does not 
 solution of the 32 x 32 normal equations was not tried, because the solver is fixed as an a-posteriori
 lattice and its fixed-point conditioning near N_eff = 32 is a risk.
 
+Release 1.2 metal-only change
+-----------------------------
+
+Release 1.2 answers narrow AHB-Lite reads (a byte read at any address, a halfword read at an even address) like
+the word read of the word that holds them, and sets the layout revision in ID[7:0] to 0x32. The interface
+document gives the responses. Release 1.1's layout is the mask set, so the change is built from its spare cells
+and metal only: no cell is added, moved, resized or removed, and no shape below Metal1 changes.
+
+Release 1.1's RTL, testbench, constraints, flow scripts and sign-off configuration stay as released, so ``make``
+still rebuilds release 1.1's database. The RTL and testbench changes are the patches ``eco/tusk_eq_ahb.patch``
+and ``eco/tusk_eq_tb.patch``. ``make eco-sources`` applies them to a copy under ``build/eco/src`` (with no
+fuzz), and ``make eco-synth`` runs release 1.1's synthesis script on that copy in ``build/eco/synth``. That
+netlist is what ``equiv`` compares the change's layout with.
+
+The slave's address-phase fault decides ``ahb_hreadyout`` and ``ahb_hresp`` of the data phase, and the ID
+constant enters ``ahb_hrdata[1:0]`` through the read-data register. Release 1.1's netlist already holds the
+word-access term (``_36378_``) and its inverse, the old fault (``_36380_``), and a term that is low on a read
+transfer of ID (``_29788_``). The patch therefore changes only the fault's two loads in the response logic and
+the data inputs of ``ahb_hrdata[0]`` and ``[1]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Output
+   * - ``spare_c27_aoi212``
+     - NOT((``ahb_hsize[0]`` AND ``ahb_haddr[0]``) OR ``ahb_hsize[2]``)
+     - ``eco_narrow_aligned``
+   * - ``spare_c27_nand21``
+     - NAND of ``_36376_`` (``ahb_hsize[2]`` OR NOT ``ahb_hsize[1]``) and ``eco_narrow_aligned``
+     - ``eco_narrow_n``, low on a byte or even halfword access
+   * - ``spare_c27_oai211``
+     - NOT((``_29779_`` OR ``eco_narrow_n``) AND ``_36380_``)
+     - ``eco_access_ok``, to the ERROR logic in place of the word-access term
+   * - ``spare_c27_inv1``
+     - inverter
+     - ``eco_access_fault``, to the OKAY wait logic in place of the old fault
+   * - ``spare_c27_inv2``
+     - inverter of ``_29788_``
+     - ``eco_id_read``
+   * - ``spare_c27_mux21``
+     - ``eco_id_read`` ? 0 (its tie cell) : old next ``ahb_hrdata[0]``
+     - ``eco_read_data0``
+   * - ``spare_c27_mux22``
+     - ``eco_id_read`` ? 1 : old next ``ahb_hrdata[1]``
+     - ``eco_read_data1``
+
+``_29779_`` is low on a read transfer. It stands for ``ahb_hwrite``, which it equals whenever a transfer is
+taken. Outside a transfer the response registers take no input from the fault, so the registers' next states
+equal those of the patched RTL, which ``equiv`` proves. The patch uses no flip-flop. All seven spares are in
+cluster 27, about 60 um east of the slave's decode, and every tapped net stays within the fanout limit of 8.
+
+The change's stage runs on the final database that ``make`` rebuilds for release 1.1:
+
+1. ``scripts/gds_fingerprint.py`` compares the rebuilt GDS with release 1.1's per-layer fingerprint
+   (``eco/base_fingerprint.txt``: shape count and a digest of the sorted, flattened shapes of every layer), and
+   the change stops unless every layer matches.
+2. ``eco/rewire.tcl`` reads ``eco/spare_patch.txt``, checks each named base net's driver and loads, that each
+   spare input is alone on its own tie net and each spare output open, clears dont_touch on the spares and tie
+   nets that it uses, rewires, and removes the wiring of the patch's nets. A rewired input leaves its tie cell in
+   place, alone on its net.
+3. ``eco/route_patch.tcl`` reads the rewired DEF into a scratch session, turns every other net into special
+   wiring (wire patches included), and routes the patch's nets alone, with layer jumpers for antennas. It stops
+   on any router violation or on any cell change.
+4. ``eco/splice_nets.py`` puts the routed patch nets back into the rewired DEF of the whole block, and
+   ``eco/finish.tcl`` reads it, restores placement status and dont_touch, and stops on any antenna violation.
+5. ``scripts/net_wiring.py`` compares every other net's wiring and connections, every special net, component
+   and pin with release 1.1's DEF, and the fingerprint of the new GDS is compared with release 1.1's, where only
+   the Metal1 to Metal5 and Via1 to Via4 drawing layers may differ.
+
+The detailed router moves neighbouring nets and clock trunks when it is run on a routed database, whatever
+their wire type, which is why every other net is held as special wiring. The router's access points on a
+crowded input buffer's pin and on one spare's pin could not be made legal next to held wires. The patch
+therefore takes ``_36376_`` and ``_29779_`` in place of the buffered ``ahb_hsize[1]`` and ``ahb_hwrite``, and
+``spare_c27_aoi212`` in place of ``aoi211``, and then routes with no violation.
+
+The change's sign-off configuration (``signoff/tusk_eq_eco.toml``) has its own design file
+(``eco/design.json``: the patched copy and its testbench run ``access_sizes``), the same limits, its own views
+under ``eco/views`` and a frozen table that starts at release 1.1's final database and keeps the base layers,
+pins, pin order, outline, ports and clock tree, with TopVia1 and TopMetal1 unchanged. Its goals allow no added,
+removed, resized or moved cell and no more rerouted nets than the patch's 32.
+
 Verification
 ------------
 

@@ -148,8 +148,10 @@ eco-own-checks: $(ECO_LAYOUT).odb $(ECO_LAYOUT).v $(ECO_ALL_VIEWS) eco-rewire-se
 	$(PYTHON) scripts/clock_report.py --odb $(ECO_LAYOUT).odb --sdc constraints/$(DESIGN)_func.sdc --corners slow fast typical \
 	  --spef slow=$(ECO_VIEWS)/$(DESIGN)_slow.spef fast=$(ECO_VIEWS)/$(DESIGN)_fast.spef --work $(ECO_FLOW)/clock_report \
 	  --out $(ECO_FLOW)/reports/clock_report.txt
-	$(PYTHON) scripts/xcheck/xcheck.py --rtl --design eco/design.json --build $(ECO_BUILD)/verify/xcheck/rtl
-	$(PYTHON) scripts/xcheck/xcheck.py --netlist $(ECO_LAYOUT).v --build $(ECO_BUILD)/verify/xcheck/final
+	$(PYTHON) scripts/xcheck/xcheck.py --rtl --design eco/design.json --build $(ECO_BUILD)/verify/xcheck/rtl \
+	  +narrow_reads +identifier=54455132
+	$(PYTHON) scripts/xcheck/xcheck.py --netlist $(ECO_LAYOUT).v --build $(ECO_BUILD)/verify/xcheck/final \
+	  +narrow_reads +identifier=54455132
 	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(ECO_LAYOUT).v --chains $(BASE_FLOW)/reports/scan_chains.txt \
 	  --build $(ECO_BUILD)/verify/scan_shift
 	env FLOW_STAGE=8_finish FLOW_MODE=func $(OPENROAD) flow/$(DESIGN)/check.tcl

@@ -154,16 +154,23 @@ module tusk_eq_xcheck_tb;
   end
 
   // idle, then a few reads, then idle again
+  // release 1.2 answers a byte read like a word read and has its own ID: +narrow_reads +identifier=54455132
   initial begin
+    logic [31:0] identifier;
+    bit narrow_reads;
+    identifier = IDENTIFIER;
+    void'($value$plusargs("identifier=%h", identifier));
+    narrow_reads = $test$plusargs("narrow_reads");
     #100.0;
     core_cycles(idle_cycles);
 
-    ahb_read(12'h00c, 3'd2, 1'b0, 1'b1, IDENTIFIER);
+    ahb_read(12'h00c, 3'd2, 1'b0, 1'b1, identifier);
     ahb_read(12'h000, 3'd2, 1'b0, 1'b1, CONFIG_RESET);
     ahb_read(12'h008, 3'd2, 1'b0, 1'b0, '0);
     ahb_read(12'h100, 3'd2, 1'b0, 1'b1, '0);
-    ahb_read(12'h00c, 3'd0, 1'b1, 1'b0, '0);
-    ahb_read(12'h00c, 3'd2, 1'b0, 1'b1, IDENTIFIER);
+    ahb_read(12'h00c, 3'd0, !narrow_reads, narrow_reads, identifier);
+    if (narrow_reads) ahb_read(12'h00c, 3'd3, 1'b1, 1'b0, '0);
+    ahb_read(12'h00c, 3'd2, 1'b0, 1'b1, identifier);
 
     core_cycles(tail_cycles);
 
