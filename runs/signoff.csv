@@ -15,3 +15,19 @@ tusk_eq,setup_slack_ns,0.23289
 tusk_eq,synth_cells,42746
 tusk_eq,timed_endpoints,20009
 tusk_eq,wire_length_um,1.7721e+06
+tusk_eq_eco,bench_conversion_cycles,1447
+tusk_eq_eco,bench_window_cycles,67061
+tusk_eq_eco,cell_area_um2,691807
+tusk_eq_eco,core_area_um2,1.67759e+06
+tusk_eq_eco,die_area_um2,1.75049e+06
+tusk_eq_eco,die_aspect,4.00036
+tusk_eq_eco,excepted_endpoints,474
+tusk_eq_eco,exceptions,16
+tusk_eq_eco,hold_slack_ns,0.062879
+tusk_eq_eco,max_delays_ns,47.14
+tusk_eq_eco,period_ns,7.14
+tusk_eq_eco,power_mw,38.8542
+tusk_eq_eco,setup_slack_ns,0.232883
+tusk_eq_eco,synth_cells,42734
+tusk_eq_eco,timed_endpoints,20009
+tusk_eq_eco,wire_length_um,1.77344e+06
