@@ -208,3 +208,33 @@ figure that the stage does not produce.
      - 0
      - 0.612
      - Release 1.1
+   * - Release 1.1 rebuilt from an empty build folder, base of release 1.2
+     - e680d45
+     - sign-off (PASS), own checks
+     - +0.233
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 0.612
+     - Release 1.2
+   * - Release 1.2 patch routed alone, first to fourth attempts
+     - b93f612
+     - scratch routing of the patch nets (2, 3, 573, 1 violations, then 0)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.612
+     - Release 1.2
+   * - Release 1.2 record on the change's layout
+     - 5d7d9b3
+     - ECO stage, sign-off of the change with --record (PASS), own checks
+     - +0.233
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 0.612
+     - Release 1.2
