@@ -1020,7 +1020,8 @@ the data inputs of ``ahb_hrdata[0]`` and ``[1]``:
 ``_29779_`` is low on a read transfer. It stands for ``ahb_hwrite``, which it equals whenever a transfer is
 taken. Outside a transfer the response registers take no input from the fault, so the registers' next states
 equal those of the patched RTL, which ``equiv`` proves. The patch uses no flip-flop. All seven spares are in
-cluster 27, about 60 um east of the slave's decode, and every tapped net stays within the fanout limit of 8.
+cluster 27, about 50 um north-east of the slave's decode, and every tapped net stays within the fanout limit
+of 8.
 
 The change's stage runs on the final database that ``make`` rebuilds for release 1.1:
 

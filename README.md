@@ -11,7 +11,8 @@ for metal-only changes.
 
 The routed block of release 1.1 (2646 x 662 um): the capture memories and the engine's stage memory along the
 north edge, the coefficient and tap memories along the south edge, and the logic band between them. The blue
-areas are the decap cells' Metal1.
+areas are the decap cells' Metal1. Release 1.2 changes only wiring; its patch is drawn in the run record
+Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
 
 **Release 1.2 is commit 5d7d9b3.** It is a metal-only change of release 1.1: byte and even
 halfword reads on the AHB-Lite slave are answered like word reads, and ID reads 0x5445_5132. Seven spare cells
