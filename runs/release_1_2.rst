@@ -185,7 +185,9 @@ Figures
 
 By kind, in the functional mode, from ``scripts/revision_margin.py --compare`` on the record run's SPEF (the
 kit's revision 0.1.4 against sign-off's platform copy 0.1.3; the shift mode and the typical corner are in the
-report, and no kind moved from release 1.1 by more than 0.001 ns)::
+report). Against the same run on release 1.1's layout no kind moved by more than 0.001 ns, except the
+port-budget setup of the shift mode, whose worst path now runs through the patch (+26.769 to +26.482 ns with
+the kit's cells at the slow corner)::
 
     mode  corner  check kind              kit platform   offset
     func  slow    setup port budget    +0.075   +0.233   -0.158  same path
