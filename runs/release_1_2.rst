@@ -137,8 +137,35 @@ skew 0.333 ns slow over 4,737 sinks, as in release 1.1), four-state with the cha
 shift through 8 chains, constraint check, decap report (80.4%, 6.92 times), kit-revision margin, view check, and
 the rewiring self-test.
 
-A clone of 5d7d9b3 with ``build`` linked to an empty folder was running ``make signoff`` when this record was
-written; its result is not in this commit.
+Release runs. A clone of 5d7d9b3 with ``build`` linked to an empty folder ran ``make signoff`` (2 hours in
+all). Release 1.1's part ended as in the base run above, then the change was built on the rebuilt base (its
+final DEF and GDS fingerprint equal to the development build's) and signed off::
+
+    PASS  drc          3 of 3 items passed, 2126 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=38.854 period_ns=7.14 setup_slack_ns=0.23288 hold_slack_ns=0.062879 ...
+    SIGNOFF PASS tusk_eq_eco: 32 passed; not applicable: levels, faults
+
+and the own checks on the change's layout passed, after which ``make`` exited with status 0::
+
+    rewire self-test: wrong_loads refused ... flip_flop refused ...
+    loop_slack: pass
+    check_floorplan: pass
+    | slow | clk_core | 4737 | 5 | 2.749 | 2.923 | 3.082 | 0.333 | 0.075 | 0.182 | 0.254 |
+    xcheck: pass                (patched RTL and final netlist, with +narrow_reads +identifier=54455132)
+    scan-shift: pass
+    check: func constraints and supplies clean on 8_finish
+    check: shift constraints and supplies clean on 8_finish
+    decap share of the free area 0.804 (at least 0.500)
+    decap / switched capacitance 6.92 (tt 6.92, ss 6.72, ff 7.13)
+    revision margin: PASS
+    check_views: pass           (functional and shift mode)
+
+Beside it, once the change's views were built, ``signoff run signoff/tusk_eq_eco.toml --release --out
+build/signoff/release_eco -j 6`` ran on the same build (40 minutes) and ended ``SIGNOFF PASS tusk_eq_eco: 32
+passed; not applicable: levels, faults``. Its DRC ran the main deck only, as a release run above 10,000 cells
+does; the ``make signoff`` run ran the extra rules too.
 
 Figures
 -------

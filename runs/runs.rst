@@ -238,3 +238,13 @@ figure that the stage does not produce.
      - 0
      - 0.612
      - Release 1.2
+   * - Release 1.2, clean-checkout make signoff and --release
+     - 5d7d9b3
+     - both layouts from an empty build folder; sign-off of both configurations (PASS), release (PASS), own checks
+     - +0.233
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 0.612
+     - Release 1.2

@@ -14,13 +14,15 @@ north edge, the coefficient and tap memories along the south edge, and the logic
 areas are the decap cells' Metal1. Release 1.2 changes only wiring; its patch is drawn in the run record
 Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
 
-**Release 1.2 is commit 5d7d9b3.** It is a metal-only change of release 1.1: byte and even
+**Release 1.2 is commit 5d7d9b3, signed off.** It is a metal-only change of release 1.1: byte and even
 halfword reads on the AHB-Lite slave are answered like word reads, and ID reads 0x5445_5132. Seven spare cells
 of cluster 27 are rewired and only the patch's 32 nets are routed, so only the Metal1 to Metal5 and Via1 to Via4
-masks differ from release 1.1. The change's whole sign-off run with `--record` in the development build ended
-`SIGNOFF PASS tusk_eq_eco: 31 passed` and its own checks passed; the clean-checkout `make signoff` and the
-`--release` run of 5d7d9b3 had not finished when this README was written, so release 1.2 is not yet declared
-signed off (run record Release 1.2).
+masks differ from release 1.1. In a clone of 5d7d9b3 whose build folder started empty, `make signoff` rebuilt
+release 1.1 and ended `SIGNOFF PASS tusk_eq: 31 passed; not applicable: frozen, levels, faults`, then applied
+the change and ended `SIGNOFF PASS tusk_eq_eco: 32 passed; not applicable: levels, faults`, every own check
+passed on both layouts, and `make` exited with status 0; `signoff run signoff/tusk_eq_eco.toml --release` on
+the same build ended `SIGNOFF PASS tusk_eq_eco: 32 passed` (run record Release 1.2). The change's views are in
+`eco/views`. Later commits add only the run record, a timing script for the record and documents.
 
 **Release 1.1 is commit e680d45, signed off.** In a clone whose build folder started empty, `make signoff`
 ended `SIGNOFF PASS tusk_eq: 31 passed; not applicable: frozen, levels, faults`, every own check passed, and `signoff run signoff/tusk_eq.toml --release` on the same
@@ -92,9 +94,9 @@ The test command is `bash .ci/run`. It installs the Python packages and runs `ma
 that the committed vectors are the model's, the unit tests, the flow scripts' self-tests, `signoff` on the
 bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make eco-bench`, with the
 patches applied), the flow through global placement with its constraint, macro and supply checks,
-`signoff --early` on the placed database, and the floorplan, scan and spare-reservation check. On ae39f58 it
-took 24 minutes on the development machine with an empty `HOME`, most of it in the bench, coverage and mutant
-builds.
+`signoff --early` on the placed database, and the floorplan, scan and spare-reservation check. On 5d7d9b3 it
+took 27 minutes on the development machine with an empty `HOME`, beside a `make signoff` run, most of it in the
+bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|---|
