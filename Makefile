@@ -101,6 +101,7 @@ flow-script-tests:
 	$(PYTHON) scripts/decap_report.py --self-test --work $(FLOW_BUILD)/decap_report/self_test
 	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py --self-test
 	$(PYTHON) scripts/net_wiring.py --self-test
+	$(PYTHON) scripts/scan_shift/join_spare.py --self-test
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -234,7 +235,12 @@ cases-check: cases
 early: $(FLOW_BUILD)/4_global_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
-ci: model cases-check unit flow-script-tests bench eco-bench mutants coverage ci-flow early
+ci: model cases-check unit flow-script-tests bench eco-bench mutants coverage ci-flows early compact-early
+
+# release 1.1's flow and the derivative's to global placement, side by side
+.PHONY: ci-flows
+ci-flows: eco-synth
+	$(MAKE) -j2 --output-sync=target ci-flow compact-ci-flow
 
 # the chip's feed points for the static drop, regenerated when the top straps move
 .PHONY: power-sources own-checks signoff-run signoff
@@ -280,8 +286,26 @@ signoff-run: $(FINAL).odb $(FINAL).gds $(FINAL).v synth $(VIEWS)
 
 # own checks after the sign-off run, whose parasitics and figures they read
 # release 1.1's layout and sign-off, then release 1.2's change on it
-signoff: signoff-run
+.PHONY: release-chain
+release-chain: signoff-run
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff
 
+# release 1.3's derivative beside them, each chain on cores of its own (the router and sign-off take eight
+# threads), and release 1.1's rebuilt GDS held to its fingerprint once both have ended
+RELEASE_CORES := 0-7
+COMPACT_CORES := 8-14
+signoff:
+	$(MAKE) eco-synth
+	$(MAKE) -j2 --output-sync=line signoff-chains
+	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py check $(FINAL).gds --fingerprint eco/base_fingerprint.txt
+
+.PHONY: signoff-chains release-chain-pinned compact-chain-pinned
+signoff-chains: release-chain-pinned compact-chain-pinned
+release-chain-pinned:
+	taskset -c $(RELEASE_CORES) $(MAKE) -j1 release-chain
+compact-chain-pinned:
+	taskset -c $(COMPACT_CORES) $(MAKE) -j1 compact-signoff
+
 include eco/eco.mk
+include compact/compact.mk

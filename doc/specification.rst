@@ -973,7 +973,8 @@ Release 1.2 metal-only change
 -----------------------------
 
 Release 1.2 answers narrow AHB-Lite reads (a byte read at any address, a halfword read at an even address) like
-the word read of the word that holds them, and sets the layout revision in ID[7:0] to 0x32. The interface
+the word read of the word that holds them, and sets ID[7:0] to 0x32. ID[7:0] was called the layout revision
+up to this release, and is the revision of the block's function from release 1.3 on. The interface
 document gives the responses. Release 1.1's layout is the mask set, so the change is built from its spare cells
 and metal only: no cell is added, moved, resized or removed, and no shape below Metal1 changes.
 

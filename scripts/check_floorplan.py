@@ -57,6 +57,11 @@ foreach name {
 } {
   lappend settings $name [text [set ::$name]]
 }
+foreach name {spare_fabric_zone_width pin_order_lef} {
+  if {[info exists ::$name]} {
+    lappend settings $name [text [set ::$name]]
+  }
+}
 
 # outline
 set rows [$block getRows]
@@ -137,10 +142,13 @@ source $::env(CHECK_FLOW)
 set plan [flow_spare_plan]
 set planned_boxes {}
 set planned_cells {}
+set planned_centres {}
 foreach cluster $plan {
+  lassign [lindex $cluster 1] x0 y0 x1 y1
   lappend planned_boxes [lindex $cluster 1]
   foreach cell [lindex $cluster 2] {
     dict set planned_cells [lindex $cell 0] [lrange $cell 1 3]
+    dict set planned_centres [lindex $cell 0] [um [expr {($x0 + $x1) / 2.0}]]
   }
 }
 set spare_cells 0
@@ -250,6 +258,19 @@ foreach inst [$block getInsts] {
   set root [clock_root [[$inst findITerm CLK] getNet]]
   dict incr domains $root
 }
+
+# spare flops by the clock port at the root of their clock net
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {![string match $spare_prefix* $name] || ![string match $flop_pattern $master]} continue
+  set centre [expr {[dict exists $planned_centres $name] ? [dict get $planned_centres $name] : "null"}]
+  set root [clock_root [[$inst findITerm $spare_clock_pin] getNet]]
+  lappend spare_flops [json::write object name [text $name] master [text $master] clock [text $root] \
+    cluster_x $centre]
+}
+
 set chain_ends {}
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
@@ -293,7 +314,8 @@ puts $facts [json::write object \
   scan_enable_misses $enable_misses clock_domains [json::write object {*}$domain_json] \
   chain_ends [json::write object {*}$chain_ends] \
   spare_clusters [llength $plan] spare_cells_planned [dict size $planned_cells] spare_cells $spare_cells \
-  spare_misplaced [json::write array {*}[lrange $spare_misplaced 0 4]] spare_misplaced_count [llength $spare_misplaced]]
+  spare_misplaced [json::write array {*}[lrange $spare_misplaced 0 4]] spare_misplaced_count [llength $spare_misplaced] \
+  spare_flops [json::write array {*}$spare_flops]]
 close $facts
 """
 
@@ -304,8 +326,10 @@ def dump_facts(odb, setup):
         output = os.path.join(folder, "facts.json")
         with open(script, "w") as target:
             target.write(DUMP_TCL)
+        # the flow library sources flow/FLOW_DESIGN/setup.tcl over the given setup, so it must name the same folder
+        design = os.path.basename(os.path.dirname(os.path.abspath(setup)))
         environment = dict(os.environ, CHECK_ODB=odb, CHECK_SETUP=setup, CHECK_OUT=output,
-                           CHECK_FLOW=os.path.join(ROOT, "flow/lib/flow.tcl"), FLOW_DESIGN="tusk_eq",
+                           CHECK_FLOW=os.path.join(ROOT, "flow/lib/flow.tcl"), FLOW_DESIGN=design,
                            FLOW_BUILD=folder)
         result = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", script],
                                 env=environment, capture_output=True, text=True, timeout=900)
@@ -351,6 +375,62 @@ def glob_match(name, patterns):
 
 def on_grid(value, grid):
     return abs(value / grid - round(value / grid)) < 1e-6
+
+
+def pin_bounds(pin):
+    boxes = [shape["box"] for shape in pin["shapes"]]
+    if not boxes:
+        return None
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+def pin_edges(pins, die):
+    edges = {}
+    for name, box in pins:
+        if box is None:
+            edges[name] = ("none", 0.0)
+        elif abs(box[0] - die[0]) < 1e-4:
+            edges[name] = ("west", (box[1] + box[3]) / 2.0)
+        elif abs(box[2] - die[2]) < 1e-4:
+            edges[name] = ("east", (box[1] + box[3]) / 2.0)
+        elif abs(box[1] - die[1]) < 1e-4:
+            edges[name] = ("south", (box[0] + box[2]) / 2.0)
+        elif abs(box[3] - die[3]) < 1e-4:
+            edges[name] = ("north", (box[0] + box[2]) / 2.0)
+        else:
+            edges[name] = ("inside", 0.0)
+    return edges
+
+
+def read_lef_pins(path):
+    die = None
+    pins = []
+    name = None
+    with open(path) as source:
+        for line in source:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and die is None:
+                die = [0.0, 0.0, float(words[1]), float(words[3])]
+            elif words[0] == "PIN" and name is None:
+                name, use, box = words[1], "SIGNAL", None
+            elif name is None:
+                continue
+            elif words[0] == "USE":
+                use = words[1]
+            elif words[0] == "RECT":
+                corners = [float(word) for word in words[-4:]]
+                box = corners if box is None else [min(box[0], corners[0]), min(box[1], corners[1]),
+                                                   max(box[2], corners[2]), max(box[3], corners[3])]
+            elif words == ["END", name]:
+                if use not in ("POWER", "GROUND"):
+                    pins.append({"name": name, "box": box})
+                name = None
+    if die is None or not pins:
+        return None
+    return {"die": die, "pins": pins}
 
 
 class Report:
@@ -485,6 +565,34 @@ def check(facts, floorplan, report, legalized=True):
         notes.append("%d spare and tie cells in %d clusters" % (facts["spare_cells"], facts["spare_clusters"]))
     notes.append("%d macros, %d channels under soft blockages" % (len(macros), channels))
 
+    # spare flops by clock: clk_core, or clk_fabric in the derivative's west zone
+    if facts["spare_cells"]:
+        spare_flops = facts.get("spare_flops", [])
+        zone = settings.get("spare_fabric_zone_width")
+        counts = {}
+        wrong = []
+        for flop in spare_flops:
+            clock = flop["clock"] or "no clock"
+            counts[clock] = counts.get(clock, 0) + 1
+            wanted = "clk_core"
+            if zone is not None and flop["cluster_x"] is None:
+                wrong.append("%s in no planned cluster" % flop["name"])
+                continue
+            if zone is not None and flop["cluster_x"] < core[0] + float(zone):
+                wanted = "clk_fabric"
+            if flop["clock"] != wanted:
+                wrong.append("%s on %s, planned %s" % (flop["name"], clock, wanted))
+        report.check(len(spare_flops) > 0, "spares", "no spare flip-flop")
+        report.check(not wrong, "spares", "%d spare flip-flops on the wrong clock, such as %s"
+                     % (len(wrong), "; ".join(wrong[:3])))
+        if zone is not None:
+            plain = [flop["name"] for flop in spare_flops if not glob_match(flop["master"], [settings["scan_cell_pattern"]])]
+            report.check(not plain, "spares", "%d spare flip-flops are not scan flops, such as %s"
+                         % (len(plain), ", ".join(plain[:3])))
+            report.check(counts.get("clk_fabric", 0) > 0, "spares", "no spare flip-flop on clk_fabric")
+        notes.append("spare flip-flops by clock: %s"
+                     % ", ".join("%s %d" % (clock, count) for clock, count in sorted(counts.items())))
+
     # pins: sides, windows and layers
     pin_layers = {settings["pin_layer_vertical"], settings["pin_layer_horizontal"]}
     middle = (die[1] + die[3]) / 2.0
@@ -531,6 +639,36 @@ def check(facts, floorplan, report, legalized=True):
                 report.check(abs(centre_y - middle) <= 8 * pitch + 1e-6, "pins",
                              "%s at y %.2f, mid height is %.2f" % (name, centre_y, middle))
     notes.append("%d signal pins" % len(signal_pins))
+
+    # pins: edge by edge in the order of the reference abstract
+    reference_lef = settings.get("pin_order_lef")
+    reference = facts.get("pin_reference")
+    if reference_lef is not None and report.check(reference is not None, "pins", "no pins read from %s" % reference_lef):
+        theirs = pin_edges([(pin["name"], pin["box"]) for pin in reference["pins"]], reference["die"])
+        ours = pin_edges([(pin["name"], pin_bounds(pin)) for pin in signal_pins], die)
+        odd = sorted(name for name, (edge, position) in theirs.items() if edge not in ("west", "north", "south"))
+        report.check(not odd, "pins", "%d pins of %s on no west, north or south edge, such as %s"
+                     % (len(odd), reference_lef, ", ".join(odd[:3])))
+        missing = sorted(set(theirs) - set(ours))
+        report.check(not missing, "pins", "%d pins of %s not in the database, such as %s"
+                     % (len(missing), reference_lef, ", ".join(missing[:3])))
+        extra = sorted(set(ours) - set(theirs))
+        report.check(not extra, "pins", "%d pins not in %s, such as %s" % (len(extra), reference_lef, ", ".join(extra[:3])))
+        common = set(ours) & set(theirs)
+        moved = sorted(name for name in common if ours[name][0] != theirs[name][0])
+        report.check(not moved, "pins", "%d pins on another edge than in %s, such as %s" % (len(moved), reference_lef,
+                     "; ".join("%s on the %s edge, %s there" % (name, ours[name][0], theirs[name][0]) for name in moved[:3])))
+        kept = common - set(moved)
+        for edge in ("west", "north", "south"):
+            orders = []
+            for side in (ours, theirs):
+                names = [name for name in kept if side[name][0] == edge]
+                orders.append(sorted(names, key=lambda name: (side[name][1], name)))
+            swapped = [(index, mine, their) for index, (mine, their) in enumerate(zip(*orders)) if mine != their]
+            report.check(not swapped, "pins", "%d places on the %s edge out of the order of %s, such as %s" % (
+                len(swapped), edge, reference_lef,
+                "; ".join("%s at place %d, %s there" % (mine, index, their) for index, mine, their in swapped[:3])))
+        notes.append("%d pins checked against the order of %s" % (len(kept), reference_lef))
 
     # supplies and layers
     top = settings["strap_top_layer"]
@@ -632,8 +770,26 @@ def example_facts():
                        "scan_out[1]": {"instance": None, "master": None}},
         "spare_clusters": 2, "spare_cells_planned": 40, "spare_cells": 40, "spare_misplaced": [],
         "spare_misplaced_count": 0,
+        "spare_flops": [{"name": "spare_c00_dff%d" % index, "master": "sg13g2_dfrbp_1", "clock": "clk_core",
+                         "cluster_x": 100.0} for index in (1, 2)]
+                       + [{"name": "spare_c01_dff%d" % index, "master": "sg13g2_dfrbp_1", "clock": "clk_core",
+                           "cluster_x": 500.0} for index in (1, 2)],
     }
     floorplan = {"core_utilization": 0.53, "capture_window_um": [50, 80], "tap_window_um": [650, 750]}
+    return facts, floorplan
+
+
+# the derivative: scan spare flops, clk_fabric in the west zone, and the pins of a larger abstract in its order
+def compact_example():
+    facts, floorplan = example_facts()
+    facts["settings"].update(spare_fabric_zone_width="200", pin_order_lef="views/tusk_eq.lef")
+    for flop in facts["spare_flops"]:
+        flop.update(master="sg13g2_sdfrbpq_1", clock="clk_fabric" if flop["cluster_x"] < 210 else "clk_core")
+    facts["pin_reference"] = {"die": [0, 0, 880, 220], "pins": [
+        {"name": "cap_valid", "box": [60, 219, 60.2, 220]}, {"name": "tap_ready", "box": [780, 0, 780.2, 1]},
+        {"name": "clk_core", "box": [0, 110, 1, 110.2]}, {"name": "scan_in[0]", "box": [0, 30, 1, 30.2]},
+        {"name": "scan_in[1]", "box": [0, 40, 1, 40.2]}, {"name": "scan_out[0]", "box": [0, 50, 1, 50.2]},
+        {"name": "scan_out[1]", "box": [0, 60, 1, 60.2]}]}
     return facts, floorplan
 
 
@@ -658,27 +814,45 @@ FAULTS = [
     ("spare cluster not reserved", lambda f, p: f.update(spare_cells=0)),
     ("chain ends on a first stage", lambda f, p: f["chain_ends"]["scan_out[0]"].update(
         instance="u_cdc.u_sync.first_stage$_DFF_PN0_", master="sg13g2_sdfrbpq_1")),
+    ("spare flop on clk_fabric", lambda f, p: f["spare_flops"][2].update(clock="clk_fabric")),
+    ("spare flop clock tied", lambda f, p: f["spare_flops"][0].update(clock="")),
+]
+
+COMPACT_FAULTS = [
+    ("fabric-zone spare flop on clk_core", lambda f, p: f["spare_flops"][1].update(clock="clk_core")),
+    ("core spare flop on clk_fabric", lambda f, p: f["spare_flops"][3].update(clock="clk_fabric")),
+    ("non-scan spare flop", lambda f, p: f["spare_flops"][2].update(master="sg13g2_dfrbp_1")),
+    ("no spare flop on clk_fabric", lambda f, p: (f["settings"].update(spare_fabric_zone_width="0"),
+                                                  [flop.update(clock="clk_core") for flop in f["spare_flops"]])),
+    ("two pins swapped on an edge", lambda f, p: (f["pins"][3]["shapes"][0].update(box=[0, 22, 1, 22.2]),
+                                                   f["pins"][4]["shapes"][0].update(box=[0, 20, 1, 20.2]))),
+    ("pin on a wrong edge", lambda f, p: f["pin_reference"]["pins"][6].update(box=[300, 0, 300.2, 1])),
+    ("pin only in the reference", lambda f, p: f["pin_reference"]["pins"].append(
+        {"name": "tap_valid", "box": [790, 0, 790.2, 1]})),
+    ("pin only in the database", lambda f, p: f["pin_reference"]["pins"].pop(0)),
+    ("reference abstract unread", lambda f, p: f.update(pin_reference=None)),
 ]
 
 
 def self_test():
-    facts, floorplan = example_facts()
-    report = Report()
-    check(facts, floorplan, report)
     failed = False
-    if report.misses:
-        print("self-test: the example design fails: %s" % report.misses)
-        failed = True
-    for label, fault in FAULTS:
-        broken_facts, broken_floorplan = copy.deepcopy(facts), copy.deepcopy(floorplan)
-        fault(broken_facts, broken_floorplan)
+    for example, faults in ((example_facts, FAULTS), (compact_example, COMPACT_FAULTS)):
+        facts, floorplan = example()
         report = Report()
-        check(broken_facts, broken_floorplan, report)
+        check(facts, floorplan, report)
         if report.misses:
-            print("self-test: %-32s caught: %s" % (label, report.misses[0]))
-        else:
-            print("self-test: %-32s NOT caught" % label)
+            print("self-test: the example design fails: %s" % report.misses)
             failed = True
+        for label, fault in faults:
+            broken_facts, broken_floorplan = copy.deepcopy(facts), copy.deepcopy(floorplan)
+            fault(broken_facts, broken_floorplan)
+            report = Report()
+            check(broken_facts, broken_floorplan, report)
+            if report.misses:
+                print("self-test: %-34s caught: %s" % (label, report.misses[0]))
+            else:
+                print("self-test: %-34s NOT caught" % label)
+                failed = True
     print("self-test: %s" % ("FAIL" if failed else "pass"))
     return 1 if failed else 0
 
@@ -708,6 +882,10 @@ def main():
             print("FAIL check_floorplan: no database %s" % arguments.odb)
             return 1
         facts = dump_facts(arguments.odb, arguments.setup)
+        reference_lef = facts["settings"].get("pin_order_lef")
+        if reference_lef is not None:
+            reference_path = os.path.join(ROOT, reference_lef)
+            facts["pin_reference"] = read_lef_pins(reference_path) if os.path.exists(reference_path) else None
         report_path = arguments.floorplan_report or os.path.join(
             os.path.dirname(arguments.odb), "reports", "floorplan.json")
         floorplan = None

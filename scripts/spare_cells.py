@@ -19,6 +19,7 @@ MASTERS = {
     "sg13g2_o21ai_1": ("oai21", 2.40, ("A1", "A2", "B1"), ("Y",)),
     "sg13g2_mux2_1": ("mux2", 4.80, ("A0", "A1", "S"), ("X",)),
     "sg13g2_dfrbp_1": ("dff", 13.92, ("D", "RESET_B", "CLK"), ("Q", "Q_N")),
+    "sg13g2_sdfrbpq_1": ("sdff", 16.80, ("D", "SCD", "SCE", "RESET_B", "CLK"), ("Q",)),
     "sg13g2_tielo": ("tie", 1.92, (), ("L_LO",)),
     "sg13g2_tiehi": ("tie", 1.92, (), ("L_HI",)),
 }
@@ -33,12 +34,18 @@ KINDS = {
     "oai21": "or-and-invert",
     "mux2": "mux2",
     "dff": "flip-flop",
+    "sdff": "scan flip-flop",
 }
+FLIP_FLOPS = ("dff", "sdff")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SPARE_NAME = re.compile(r"^spare_c(\d\d)_(%s|tie)_?\d+$" % "|".join(KINDS))
 
-# a spare flip-flop's clock hangs on a clk_core leaf from the clock stage on, so its net tells nothing about use
-# and only the data input, the reset and the outputs decide
+# a spare flip-flop's clock hangs on a clock leaf from the clock stage on, so its net tells nothing about use
+# and only the data, scan and reset inputs and the outputs decide
 CLOCK_PIN = "CLK"
+CLOCKS = ("clk_core", "clk_fabric")
+# clock tree cells that a flip-flop's clock is traced through: master prefix, input, output
+CLOCK_CELLS = (("sg13g2_buf_", "A", "X"), ("sg13g2_slgcp_", "CLK", "GCLK"))
 
 
 class SpareError(Exception):
@@ -96,16 +103,56 @@ def parse_net(entry, keyword):
     return words[1], pins
 
 
-def read_nets(text):
+def read_nets(special, regular):
     nets = []
-    for keyword, required in (("SPECIALNETS", False), ("NETS", True)):
-        for entry in section(text, keyword, required):
+    for keyword, entries in (("SPECIALNETS", special), ("NETS", regular)):
+        for entry in entries:
             # parse only nets that name a spare or connect a pin of every instance, because reading the
             # routing of every net would take most of the run time
             head = entry.find("+")
             if "spare_" in entry or entry.find("*", 0, head if head >= 0 else len(entry)) >= 0:
                 nets.append(parse_net(entry, keyword))
     return nets
+
+
+def net_index(entries):
+    """{(instance, pin): net} and {net: [(instance, pin)]} from the connection lists of every net."""
+    pin_net = {}
+    members = {}
+    for entry in entries:
+        head = entry.find("+")
+        connections = entry[:head if head >= 0 else len(entry)]
+        words = connections.split(None, 2)
+        if len(words) < 2 or words[0] != "-":
+            raise SpareError("cannot parse NETS entry '%s'" % " ".join(entry.split())[:120])
+        pins = CONNECTION.findall(connections)
+        members[words[1]] = pins
+        for pin in pins:
+            pin_net[pin] = words[1]
+    return pin_net, members
+
+
+def trace_clock(cell, masters, pin_net, members):
+    """The clock port that a spare flip-flop's clock comes from, through clock buffers and clock gates."""
+    net = cell["pins"][CLOCK_PIN]
+    for step in range(64):
+        ports = [pin for instance, pin in members.get(net, []) if instance == "PIN"]
+        if ports:
+            if ports[0] not in CLOCKS:
+                raise SpareError("the clock of %s comes from port %s, not from %s"
+                                 % (cell["name"], ports[0], " or ".join(CLOCKS)))
+            return ports[0]
+        drivers = [(instance, source) for instance, pin in members.get(net, [])
+                   for prefix, source, output in CLOCK_CELLS
+                   if pin == output and masters.get(instance, "").startswith(prefix)]
+        if len(drivers) != 1:
+            raise SpareError("the clock of %s: net %s is driven by no clock buffer, clock gate or clock port"
+                             % (cell["name"], net))
+        instance, source = drivers[0]
+        if (instance, source) not in pin_net:
+            raise SpareError("the clock of %s: pin %s of %s is on no net" % (cell["name"], source, instance))
+        net = pin_net[(instance, source)]
+    raise SpareError("the clock of %s reaches no clock port within 64 nets" % cell["name"])
 
 
 def signal_pins(master):
@@ -169,8 +216,10 @@ def read_def(text):
     die = [int(value) / scale for value in die.groups()]
 
     cells = []
+    masters = {}
     for entry in section(text, "COMPONENTS"):
         name, master, location = parse_component(entry)
+        masters[name] = master
         if not name.startswith("spare_"):
             continue
         match = SPARE_NAME.match(name)
@@ -187,15 +236,39 @@ def read_def(text):
         width, height = (ROW_HEIGHT, width) if orient in ("E", "W", "FE", "FW") else (width, ROW_HEIGHT)
         cells.append({"name": name, "master": master, "kind": kind, "cluster": int(match.group(1)),
                       "box": (x / scale, y / scale, x / scale + width, y / scale + height),
-                      "pins": {}, "used": False})
+                      "pins": {}, "used": False, "clock": None})
     if not any(cell["kind"] != "tie" for cell in cells):
         raise SpareError("no spare cells in the layout")
-    missing = [kind for kind in KINDS if not any(cell["kind"] == kind for cell in cells)]
+    missing = [kind for kind in KINDS if kind not in FLIP_FLOPS and not any(cell["kind"] == kind for cell in cells)]
+    if not any(cell["kind"] in FLIP_FLOPS for cell in cells):
+        missing.append(" or ".join(FLIP_FLOPS))
     if missing:
         raise SpareError("no spare of kind %s" % ", ".join(missing))
 
-    connect(cells, read_nets(text))
+    regular = section(text, "NETS")
+    connect(cells, read_nets(section(text, "SPECIALNETS", False), regular))
+    pin_net, members = net_index(regular)
+    for cell in cells:
+        if cell["kind"] in FLIP_FLOPS:
+            cell["clock"] = trace_clock(cell, masters, pin_net, members)
     return die, cells
+
+
+def present_kinds(cells):
+    return [kind for kind in KINDS if any(cell["kind"] == kind for cell in cells)]
+
+
+def groups(cells):
+    """(label, kind, clock) in table order; scan flip-flops once for each clock, since the clock picks the chain."""
+    result = []
+    for kind in present_kinds(cells):
+        if kind != "sdff":
+            result.append((KINDS[kind], kind, None))
+            continue
+        for clock in CLOCKS:
+            if any(cell["kind"] == kind and cell["clock"] == clock for cell in cells):
+                result.append(("%s (%s)" % (KINDS[kind], clock), kind, clock))
+    return result
 
 
 def centre(box):
@@ -208,30 +281,31 @@ def nearest(die, cells, x, y, count):
     if not (die[0] <= x <= die[2] and die[1] <= y <= die[3]):
         raise SpareError("point (%.2f, %.2f) is outside the die (%.2f, %.2f) to (%.2f, %.2f)" % (x, y, *die))
     rows = []
-    for kind in KINDS:
+    for label, kind, clock in groups(cells):
         found = []
         for cell in cells:
-            if cell["kind"] != kind or cell["used"]:
+            if cell["kind"] != kind or cell["used"] or clock not in (None, cell["clock"]):
                 continue
             cell_x, cell_y = centre(cell["box"])
             found.append((abs(cell_x - x) + abs(cell_y - y), cell["name"], cell["master"], cell_x, cell_y))
         if not found:
-            rows.append((KINDS[kind], None, None, None, None, None))
+            rows.append((label, None, None, None, None, None))
         for distance, name, master, cell_x, cell_y in sorted(found)[:count]:
-            rows.append((KINDS[kind], name, master, cell_x, cell_y, distance))
+            rows.append((label, name, master, cell_x, cell_y, distance))
     skipped = sum(cell["used"] for cell in cells)
     return rows, skipped
 
 
 def format_nearest(rows, skipped, x, y, source):
+    width = max([14] + [len(row[0]) for row in rows])
     lines = ["free spare cells nearest (%.2f, %.2f) um in %s, %d used spare%s skipped"
              % (x, y, source, skipped, "" if skipped == 1 else "s"),
-             "%-14s %-24s %-16s %10s %10s %10s" % ("kind", "instance", "master", "x (um)", "y (um)", "distance")]
+             "%-*s %-24s %-16s %10s %10s %10s" % (width, "kind", "instance", "master", "x (um)", "y (um)", "distance")]
     for row in rows:
         if row[1] is None:
-            lines.append("%-14s no free spare" % row[0])
+            lines.append("%-*s no free spare" % (width, row[0]))
         else:
-            lines.append("%-14s %-24s %-16s %10.3f %10.3f %10.3f" % row)
+            lines.append("%-*s %-24s %-16s %10.3f %10.3f %10.3f" % (width, *row))
     return "\n".join(lines) + "\n"
 
 
@@ -250,16 +324,17 @@ def format_used(cells, source):
     return "\n".join(lines) + "\n"
 
 
-def clusters(cells):
+def clusters(cells, kinds):
     table = []
     for number in sorted({cell["cluster"] for cell in cells}):
         members = [cell for cell in cells if cell["cluster"] == number]
         box = (min(cell["box"][0] for cell in members), min(cell["box"][1] for cell in members),
                max(cell["box"][2] for cell in members), max(cell["box"][3] for cell in members))
-        counts = [sum(cell["kind"] == kind for cell in members) for kind in list(KINDS) + ["tie"]]
-        used = [sum(cell["kind"] == kind and cell["used"] for cell in members) for kind in list(KINDS) + ["tie"]]
+        counts = [sum(cell["kind"] == kind for cell in members) for kind in kinds + ["tie"]]
+        used = [sum(cell["kind"] == kind and cell["used"] for cell in members) for kind in kinds + ["tie"]]
         names = sorted(cell["name"] for cell in members if cell["used"])
-        table.append((number, box, counts, used, names))
+        clocks = sorted({cell["clock"] for cell in members if cell["kind"] in FLIP_FLOPS})
+        table.append((number, box, counts, used, names, clocks))
     return table
 
 
@@ -267,11 +342,14 @@ def count_cell(count, used):
     return "     - %d (%d used)" % (count, used) if used else "     - %d" % count
 
 
-def format_table(cells, source):
+def format_table(cells, source, title=None):
+    kinds = present_kinds(cells)
+    # the clock of a scan flip-flop decides which chain it can join, so it gets a column of its own
+    clocked = "sdff" in kinds
     lines = [
         ".. generated by scripts/spare_cells.py from %s, do not edit" % source,
         "",
-        ".. list-table::",
+        ".. list-table::" + (" " + title if title else ""),
         "   :header-rows: 1",
         "",
         "   * - Cluster",
@@ -279,23 +357,35 @@ def format_table(cells, source):
         "     - Centre y (um)",
         "     - Bounding box (um)",
     ]
-    lines += ["     - %s" % kind for kind in KINDS]
+    lines += ["     - %s" % kind for kind in kinds]
+    if clocked:
+        lines.append("     - Flip-flop clock")
     lines += ["     - Tie cells", "     - Used"]
-    totals = [0] * (len(KINDS) + 1)
-    used_totals = [0] * (len(KINDS) + 1)
+    totals = [0] * (len(kinds) + 1)
+    used_totals = [0] * (len(kinds) + 1)
     used_names = []
-    for number, box, counts, used, names in clusters(cells):
+    for number, box, counts, used, names, clocks in clusters(cells, kinds):
         centre_x, centre_y = centre(box)
         lines += ["   * - %02d" % number, "     - %.2f" % centre_x, "     - %.2f" % centre_y,
                   "     - %.2f, %.2f to %.2f, %.2f" % box]
-        lines += [count_cell(count, used_count) for count, used_count in zip(counts, used)]
+        cells_of_row = [count_cell(count, used_count) for count, used_count in zip(counts, used)]
+        if clocked:
+            cells_of_row.insert(len(kinds), "     - %s" % (", ".join(clocks) or "none"))
+        lines += cells_of_row
         lines.append("     - %s" % (", ".join(name[len("spare_c00_"):] for name in names) or "none"))
         totals = [total + count for total, count in zip(totals, counts)]
         used_totals = [total + count for total, count in zip(used_totals, used)]
         used_names += names
     lines += ["   * - all", "     - ", "     - ", "     - "]
-    lines += [count_cell(total, used_total) for total, used_total in zip(totals, used_totals)]
+    total_cells = [count_cell(total, used_total) for total, used_total in zip(totals, used_totals)]
+    if clocked:
+        total_cells.insert(len(kinds), "     - ")
+    lines += total_cells
     lines += ["     - %d" % len(used_names), ""]
+    if clocked:
+        flops = [cell for cell in cells if cell["kind"] in FLIP_FLOPS]
+        lines += ["Spare flip-flops by clock: %s." % ", ".join(
+            "%d on ``%s``" % (sum(cell["clock"] == clock for cell in flops), clock) for clock in CLOCKS), ""]
     if used_names:
         lines.append("Spare cells used in this layout: %s." % ", ".join("``%s``" % name for name in used_names))
     else:
@@ -327,13 +417,13 @@ def net(name, *pins):
     return "- %s %s + USE SIGNAL\n      %s" % (name, connections, routing)
 
 
-def cluster_entries(number, x, y, separator):
+def cluster_entries(number, x, y, separator, flop="sg13g2_dfrbp_1"):
     components = []
     nets = []
     offset = 0.0
     ties = 0
     for master, (kind, width, inputs, outputs) in MASTERS.items():
-        if kind == "tie":
+        if kind == "tie" or kind in FLIP_FLOPS and master != flop:
             continue
         name = "spare_c%02d_%s%s1" % (number, kind, separator)
         components.append(component(name, master, x + offset, y))
@@ -365,21 +455,41 @@ def layout(components, nets, count=None, net_count=None, supply="", units="UNITS
 def self_test():
     logic = [component("u_core.u_add_1", "sg13g2_xor2_1", 150, 40), "- u_core.u_loose sg13g2_buf_1 + UNPLACED",
              "- u_core.u_held sg13g2_dfrbp_1 + SOURCE NETLIST\n      + PLACED ( 400000 80000 ) FS",
-             component("u_core.u_leaf", "sg13g2_buf_8", 200, 60)]
+             component("u_core.u_root", "sg13g2_buf_8", 10, 60), component("u_core.u_leaf", "sg13g2_buf_8", 200, 60)]
+    logic_nets = [
+        net("u_core.sum", ("u_core.u_add_1", "X"), ("u_core.u_held", "D")),
+        net("u_core.carry", ("u_core.u_loose", "X"), ("u_core.u_add_1", "B")),
+        net("clk_core", ("PIN", "clk_core"), ("u_core.u_root", "A")),
+        net("clknet_0_clk_core", ("u_core.u_root", "X"), ("u_core.u_leaf", "A"))]
     first, first_nets = cluster_entries(0, 100, 50, "_")
     second, second_nets = cluster_entries(1, 300, 50, "")
     entries = [entry.replace(" + FIXED", "\n      + SOURCE DIST + FIXED") if "c01_dff" in entry else entry
                for entry in first + second + logic]
-    nets = first_nets + second_nets + [
-        net("u_core.sum", ("u_core.u_add_1", "X"), ("u_core.u_held", "D")),
-        net("u_core.carry", ("u_core.u_loose", "X"), ("u_core.u_add_1", "B")),
+    nets = first_nets + second_nets + logic_nets + [
         net("clknet_leaf_0", ("u_core.u_leaf", "X"), ("u_core.u_held", "CLK"), ("spare_c00_dff_1", "CLK"),
             ("spare_c01_dff1", "CLK"))]
     good = layout(entries, nets)
+
+    # the derivative's clusters: scan flip-flops, cluster 00 on a clk_fabric leaf, cluster 01 behind a clock gate
+    fabric = [component("u_ahb.u_root", "sg13g2_buf_4", 10, 20), component("u_core.u_gate", "sg13g2_slgcp_1", 250, 60),
+              component("u_core.u_gated_leaf", "sg13g2_buf_4", 290, 60)]
+    fabric_nets = [
+        net("clk_fabric", ("PIN", "clk_fabric"), ("u_ahb.u_root", "A")),
+        net("clknet_leaf_clk_fabric", ("u_ahb.u_root", "X"), ("spare_c00_sdff_1", "CLK")),
+        net("clknet_leaf_0", ("u_core.u_leaf", "X"), ("u_core.u_held", "CLK"), ("u_core.u_gate", "CLK")),
+        net("u_core.gated_clk", ("u_core.u_gate", "GCLK"), ("u_core.u_gated_leaf", "A")),
+        net("clknet_leaf_1", ("u_core.u_gated_leaf", "X"), ("spare_c01_sdff1", "CLK"))]
+    first, first_nets = cluster_entries(0, 100, 50, "_", "sg13g2_sdfrbpq_1")
+    second, second_nets = cluster_entries(1, 300, 50, "", "sg13g2_sdfrbpq_1")
+    compact_entries = first + second + logic + fabric
+    compact_nets = first_nets + second_nets + logic_nets + fabric_nets
+    compact = layout(compact_entries, compact_nets)
+    plain = [entry for entry in first + second if "sdff" not in entry]
+    plain_nets = [entry for entry in first_nets + second_nets if "sdff" not in entry]
     inverter = "spare_c00_inv_1 sg13g2_inv_2 + FIXED ( 200000 100000 ) N"
     faults = [
         ("point outside the die", good, (401, 50)),
-        ("no spares", layout(logic, nets[-3:]), None),
+        ("no spares", layout(logic, logic_nets), None),
         ("kind missing", layout([entry for entry in entries if "mux2" not in entry], nets), None),
         ("unparsed entry", good.replace(inverter, inverter.replace(") N", "N")), None),
         ("unparsed entry without a master", good.replace(inverter, "spare_c00_inv_1 + FIXED ( 200000 100000 ) N"),
@@ -404,6 +514,11 @@ def self_test():
         ("pin that the master lacks", good.replace("( spare_c01_inv1 A )", "( spare_c01_inv1 Z )"), None),
         ("net to a spare not in COMPONENTS", good.replace("( u_core.u_held D )",
                                                           "( u_core.u_held D ) ( spare_c05_inv1 A )"), None),
+        ("no spare flip-flop", layout(plain + logic, plain_nets + logic_nets), None),
+        ("flip-flop clock from an inverter", compact.replace("u_ahb.u_root sg13g2_buf_4", "u_ahb.u_root sg13g2_inv_2"),
+         None),
+        ("flip-flop clock from another port", compact.replace("( PIN clk_fabric )", "( PIN scan_en )"), None),
+        ("clock gate input on no net", compact.replace(" ( u_core.u_gate CLK )", ""), None),
     ]
     failures = []
 
@@ -412,9 +527,9 @@ def self_test():
         rows, skipped = nearest(die, cells, 110, 50, 2)
         closest = {row[0]: row for row in rows[::2]}
         second_closest = {row[0]: row for row in rows[1::2]}
-        if die != [0, 0, 400, 100] or len(rows) != 2 * len(KINDS) or skipped:
-            failures.append("every spare free: die %s, %d rows and %d skipped, expected 400 x 100 um, %d and 0"
-                            % (die, len(rows), skipped, 2 * len(KINDS)))
+        if die != [0, 0, 400, 100] or len(rows) != 16 or skipped:
+            failures.append("every spare free: die %s, %d rows and %d skipped, expected 400 x 100 um, 16 and 0"
+                            % (die, len(rows), skipped))
         elif any(not row[1].startswith("spare_c00_") for row in closest.values()) or \
                 any(not row[1].startswith("spare_c01_") for row in second_closest.values()):
             failures.append("every spare free: nearest spares not in cluster 00, then 01")
@@ -472,6 +587,39 @@ def self_test():
             failures.append("%s: %s" % (label, error))
         print("self-test: %-34s FAIL" % label)
 
+    # scan flip-flops: the clock of each, and the one joined to chain 7 taken out of the offer
+    joined = layout(compact_entries, [entry.replace("( spare_c00_sdff_1 RESET_B ) ", "") for entry in compact_nets] +
+                    [net("ahb_hresetn", ("PIN", "ahb_hresetn"), ("spare_c00_sdff_1", "RESET_B"))])
+    for label, text, used_flops in (("scan flip-flops by clock", compact, []),
+                                    ("scan flip-flop used by its reset", joined, ["spare_c00_sdff_1"])):
+        try:
+            die, cells = read_def(text)
+            clocks = {cell["name"]: cell["clock"] for cell in cells if cell["clock"]}
+            offered = {row[0]: row[1] for row in nearest(die, cells, 110, 50, 1)[0]}
+            used = [cell["name"] for cell in cells if cell["used"]]
+            table = format_table(cells, "tiny.def", "Spare clusters of tiny")
+            fabric_row = "     - 1 (1 used)\n     - clk_fabric\n     - 19\n     - sdff_1\n" if used_flops else \
+                "     - 1\n     - clk_fabric\n     - 19\n     - none\n"
+            if clocks != {"spare_c00_sdff_1": "clk_fabric", "spare_c01_sdff1": "clk_core"}:
+                failures.append("%s: flip-flop clocks %s" % (label, clocks))
+            elif used != used_flops or offered.get("scan flip-flop (clk_core)") != "spare_c01_sdff1" or \
+                    offered.get("scan flip-flop (clk_fabric)") != (None if used_flops else "spare_c00_sdff_1"):
+                failures.append("%s: used %s, nearest scan flip-flops %s" % (label, used, offered))
+            elif not table.startswith(".. generated by scripts/spare_cells.py from tiny.def, do not edit\n\n"
+                                      ".. list-table:: Spare clusters of tiny\n") or \
+                    "     - mux2\n     - sdff\n     - Flip-flop clock\n     - Tie cells\n" not in table or \
+                    "     - dff\n" in table or fabric_row not in table or \
+                    "     - 1\n     - clk_core\n     - 19\n" not in table or \
+                    "Spare flip-flops by clock: 1 on ``clk_core``, 1 on ``clk_fabric``.\n" not in table:
+                failures.append("%s: cluster table differs from the expected" % label)
+            else:
+                print("self-test: %-34s pass: %s" % (label, ", ".join("%s on %s" % item
+                                                                      for item in sorted(clocks.items()))))
+                continue
+        except SpareError as error:
+            failures.append("%s: %s" % (label, error))
+        print("self-test: %-34s FAIL" % label)
+
     for label, text, point in faults:
         try:
             die, cells = read_def(text)
@@ -501,6 +649,7 @@ def main():
     writer = commands.add_parser("table", help="reStructuredText table of the clusters")
     writer.add_argument("--def", dest="layout", required=True)
     writer.add_argument("--out", required=True)
+    writer.add_argument("--title", help="table title that names the layout")
     arguments = parser.parse_args()
 
     if arguments.self_test:
@@ -517,7 +666,7 @@ def main():
             sys.stdout.write(format_used(cells, shown(arguments.layout)))
         else:
             with open(arguments.out, "w") as target:
-                target.write(format_table(cells, shown(arguments.layout)))
+                target.write(format_table(cells, shown(arguments.layout), arguments.title))
             print("spare_cells: wrote %s" % arguments.out)
     except (SpareError, OSError) as error:
         print("spare_cells: error: %s" % error, file=sys.stderr)

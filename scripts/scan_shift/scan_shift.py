@@ -19,6 +19,7 @@ CHAINS = 8
 BUILD = ROOT / "build" / "verify" / "scan_shift"
 TINY_NETLIST = ROOT / "tests" / "cases" / "scan_shift_tiny.v"
 TINY_CHAINS = ROOT / "tests" / "cases" / "scan_shift_tiny_chains.txt"
+SPARE_PREFIX = "spare_"
 STREAM = re.compile(r"^chain (\d+) (in|out)\s+([01xz]+)$")
 
 
@@ -59,7 +60,9 @@ def cross_check(chains, cells):
     absent = sorted(name for name in listed if name not in cells)
     other = sorted("%s (%s)" % (name, cells[name]) for name in listed
                    if name in cells and not cells[name].startswith("sg13g2_sdf"))
-    unlisted = sorted(name for name, cell in cells.items() if cell.startswith("sg13g2_sdf") and name not in listed)
+    # spare scan flops stay off the chains until a change joins one, and then the list names it
+    unlisted = sorted(name for name, cell in cells.items() if cell.startswith("sg13g2_sdf") and name not in listed
+                      and not name.startswith(SPARE_PREFIX))
     errors = []
     for problem, names in (("listed but not in the netlist", absent), ("listed but not scan flops", other),
                            ("scan flops on no chain", unlisted)):
@@ -202,6 +205,17 @@ def self_test(pattern, delay_ns):
 
     failures, lines = check(TINY_NETLIST, TINY_CHAINS, BUILD / "tiny_no_delay", pattern, 0.0, quiet=True)
     case("kit models without the output delay", failures, lines, [])
+
+    # a spare scan flop off the chains is left out by its name, and only by its name
+    spare = ("  sg13g2_sdfrbpq_1 spare_c00_sdff1 (.CLK(clk_fabric_leaf), .D(low), .RESET_B(low), .SCD(low), "
+             ".SCE(low));\nendmodule")
+    for label, name, expected in (("spare scan flop off the chains", "spare_c00_sdff1", None),
+                                  ("scan flop off the chains", "u_ahb_sdff1", [])):
+        netlist = BUILD / "tiny_spare" / ("%s.v" % name)
+        netlist.parent.mkdir(parents=True, exist_ok=True)
+        netlist.write_text(TINY_NETLIST.read_text().replace("endmodule", spare.replace("spare_c00_sdff1", name)))
+        failures, lines = check(netlist, TINY_CHAINS, BUILD / "tiny_spare", pattern, delay_ns, quiet=True)
+        case(label, failures, lines, expected)
 
     print("self-test: %s" % ("pass" if all(results) else "FAIL"))
     return 0 if all(results) else 1
