@@ -14,7 +14,8 @@ BASE_SCRIPTS := flow/$(DESIGN)
 COMPACT_ALL_VIEWS := $(addprefix $(COMPACT_VIEWS)/$(DESIGN),.lef _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib \
   _slow.spef _fast.spef .v _func.sdc _shift.sdc)
 COMPACT_STAGE_FILES := $(addprefix $(COMPACT_FLOW)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_global_place.odb \
-  5_detail_place.odb 5_1_scan.odb 6_cts.odb 7_route.odb 8_extract_slow.spef 8_extract_fast.spef 9_eco.odb 8_finish.odb \
+  5_detail_place.odb 5_1_scan.odb 6_cts.odb 7_route.odb 8_extract_slow.spef 8_extract_fast.spef 9_eco.odb 9_extract_slow.spef \
+  9_extract_fast.spef 9_1_eco.odb 8_finish.odb \
   reports/layout.png) $(COMPACT_LAYOUT).odb $(COMPACT_LAYOUT).def $(COMPACT_LAYOUT).v $(COMPACT_LAYOUT).gds \
   $(COMPACT_ALL_VIEWS) compact-ci-flow compact-own-checks compact-picture compact-power-sources compact-clock-report
 $(COMPACT_STAGE_FILES): private FLOW_DESIGN := $(COMPACT)
@@ -75,9 +76,19 @@ $(COMPACT_FLOW)/9_eco.odb: $(COMPACT_FLOW)/7_route.odb $(COMPACT_FLOW)/8_extract
 	$(call stage,9_eco,$(OPENROAD) $(BASE_SCRIPTS)/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_summary.txt
 
-$(COMPACT_FLOW)/8_finish.odb $(COMPACT_LAYOUT).odb $(COMPACT_LAYOUT).def $(COMPACT_LAYOUT).v &: $(COMPACT_FLOW)/9_eco.odb \
-  $(BASE_SCRIPTS)/finish.tcl $(COMPACT_SETUP)
-	$(call stage,8_finish,$(OPENROAD) $(BASE_SCRIPTS)/finish.tcl)
+# a second ECO round on the first round's routed database, with that database's own extraction
+$(COMPACT_FLOW)/9_extract_slow.spef $(COMPACT_FLOW)/9_extract_fast.spef &: $(COMPACT_FLOW)/9_eco.odb \
+  flow/$(COMPACT)/extract_eco.tcl $(COMPACT_SETUP)
+	$(call stage,9_extract,$(OPENROAD) flow/$(COMPACT)/extract_eco.tcl)
+
+$(COMPACT_FLOW)/9_1_eco.odb: $(COMPACT_FLOW)/9_eco.odb $(COMPACT_FLOW)/9_extract_slow.spef $(COMPACT_FLOW)/9_extract_fast.spef \
+  flow/$(COMPACT)/eco_round.tcl $(BASE_SCRIPTS)/eco.tcl $(COMPACT_SETUP) $(SDC)
+	$(call stage,9_1_eco,$(OPENROAD) flow/$(COMPACT)/eco_round.tcl)
+	@cat $(FLOW_BUILD)/reports/eco_round_summary.txt
+
+$(COMPACT_FLOW)/8_finish.odb $(COMPACT_LAYOUT).odb $(COMPACT_LAYOUT).def $(COMPACT_LAYOUT).v &: $(COMPACT_FLOW)/9_1_eco.odb \
+  flow/$(COMPACT)/finish.tcl $(BASE_SCRIPTS)/finish.tcl $(COMPACT_SETUP)
+	$(call stage,8_finish,$(OPENROAD) flow/$(COMPACT)/finish.tcl)
 
 $(COMPACT_LAYOUT).gds: $(COMPACT_LAYOUT).def flow/stream.py
 	$(call stage,8_stream,$(KLAYOUT_PYTHON) flow/stream.py $(COMPACT_LAYOUT).def $@)

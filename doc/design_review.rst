@@ -225,3 +225,69 @@ change was built.
        unrouted database before any routing.
      - The change's sign-off run (``rebuilt``, ``electrical``, ``equiv``), the script's self-test, and the
        rewiring step's net checks.
+
+Release 1.3
+-----------
+
+The plan for release 1.3 (the compact derivative ``tusk_eq_compact``) was reviewed against the released project
+(Makefile, the change's make rules, flow settings, feed-point file, floorplan check, run records) and the sign-off
+command's help, looking for cases where the derivative and the released levels, flow and checks collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The released feed-point file was generated for a 2,646 um die, and 16 of its 176 points lie east of a
+       2,404 um die. Regenerating it from the derivative's grid would drop release 1.1's eastern feeds.
+     - high
+     - The derivative's 158 feed points are generated from its own grid into
+       ``signoff/tusk_eq_compact.power.toml``, with the same assumed chip straps. The released file is unchanged.
+     - ``ir`` in the derivative's and in release 1.1's sign-off runs of the clean-checkout ``make signoff``.
+   * - C-2
+     - The base stage scripts write the final database, DEF, netlist and views by design name under the exported
+       folders, so a derivative that changes only the build folder overwrites release 1.1's final database in a
+       side-by-side run. Sign-off folders, own-check inputs and the integration tables collide the same way.
+     - high
+     - Every derivative rule sets its own build, final, views and sign-off folders under ``build/compact`` as
+       target variables, and the derivative's pin and spare tables, layout picture and feed points have their
+       own names. ``make signoff`` checks release 1.1's rebuilt GDS against its fingerprint after both chains.
+     - The fingerprint check at the end of the clean-checkout ``make signoff``, release 1.2's base check, and
+       release 1.1's and 1.2's sign-off in the same run.
+   * - C-3
+     - A utilization limit scaled from release 1.1 by the band height (0.72) is below what release 1.1's cells
+       give on the floorplan check's measure (0.745), and the free area for decap roughly halves.
+     - medium
+     - The placement density (0.70) and the utilization limit (0.77) are derived from the placed cells, and the
+       decap target is computed on the derivative's own free area.
+     - The derivative's floorplan check and decap report in ``make signoff``.
+   * - C-4
+     - Without an early sign-off run in CI, an illegal macro, an unconnected supply or a constraint that matches
+       nothing in the new floorplan would first show in ``make signoff``.
+     - medium
+     - CI runs the derivative's flow to global placement beside release 1.1's, with the constraint check in both
+       modes, ``signoff run signoff/tusk_eq_compact.toml --early`` and the floorplan check. The bench is the
+       change's, which CI already runs.
+     - CI on every landing (``make ci-flows compact-early``).
+   * - C-5
+     - Plain spare flip-flops on ``clk_fabric`` leaves would let a later change add an unscanned fabric register
+       with a tied reset, which full scan forbids and no check notices.
+     - medium
+     - Every spare flip-flop of the derivative is a scan flop, and the west-zone ones are on ``clk_fabric``
+       leaves. The specification gives the change's steps (reset from the ``ahb_hresetn`` tree, end of chain
+       7, one more line in the chain list). Release 1.2's rule stands for release 1.1's layout.
+     - The floorplan check's spare count by clock and ``make compact-spare-join`` (the scan-shift check on a
+       netlist with a spare joined to chain 7).
+   * - C-6
+     - A +0.03 ns hold target with no goal can drift within the record's tolerance, ID 0x5445_5132 on a second
+       layout contradicts a "layout revision", and a die area with only a cap does not hold the outline.
+     - low
+     - Hold at least +0.03 ns is a locked goal. ID[7:0] is the revision of the block's function in the
+       interface and integration notes. The die is held between 1,400,000 and 1,450,000 um2 at a 4:1 aspect,
+       and the derivative's settings fix the derived outline.
+     - The derivative's sign-off goals, the floorplan check, the interface document.
