@@ -15,6 +15,22 @@ tusk_eq,setup_slack_ns,0.23289
 tusk_eq,synth_cells,42746
 tusk_eq,timed_endpoints,20009
 tusk_eq,wire_length_um,1.7721e+06
+tusk_eq_compact,bench_conversion_cycles,1447
+tusk_eq_compact,bench_window_cycles,67061
+tusk_eq_compact,cell_area_um2,690007
+tusk_eq_compact,core_area_um2,1.37886e+06
+tusk_eq_compact,die_area_um2,1.44504e+06
+tusk_eq_compact,die_aspect,4.0004
+tusk_eq_compact,excepted_endpoints,474
+tusk_eq_compact,exceptions,16
+tusk_eq_compact,hold_slack_ns,0.059726
+tusk_eq_compact,max_delays_ns,47.14
+tusk_eq_compact,period_ns,7.14
+tusk_eq_compact,power_mw,38.583
+tusk_eq_compact,setup_slack_ns,0.303107
+tusk_eq_compact,synth_cells,42734
+tusk_eq_compact,timed_endpoints,20009
+tusk_eq_compact,wire_length_um,1.77894e+06
 tusk_eq_eco,bench_conversion_cycles,1447
 tusk_eq_eco,bench_window_cycles,67061
 tusk_eq_eco,cell_area_um2,691807
