@@ -1,21 +1,24 @@
 Tusk-EQ integration notes
 =========================
 
-Tusk-EQ is delivered as one hard macro, ``tusk_eq``, of 2646.24 by 661.50 um. It is placed between the receive
-front end, which abuts its north edge, and the filter bank, which abuts its south edge. This document gives what
+Tusk-EQ is delivered as one hard macro, ``tusk_eq``, of 2646.24 by 661.50 um, or as its compact derivative of
+2404.32 by 601.02 um (section Compact derivative). It is placed between the receive front end, which abuts its
+north edge, and the filter bank, which abuts its south edge. This document gives what
 the chip's top level needs to place, connect, power and time it.
 
 Views
 -----
 
-Two mask sets exist. Release 1.1's views are in ``views/``. Release 1.2 is a metal-only change of release
+Three layouts exist. Release 1.1's views are in ``views/``. Release 1.2 is a metal-only change of release
 1.1's layout, and its views are in ``eco/views/`` with the same file names. A chip that takes release 1.2 must
 take all of its views, GDS and netlist together, because the patch changes the netlist and the Metal1 to Metal5
 and Via1 to Via4 layers. The outline, pins, pin order, base layers, clock tree and port budgets are release
 1.1's, so the placement, the pin connections, the supply connections and the clock balance at the top do not
 change. What software sees changes in two places: byte and even halfword reads are answered OKAY with the whole
-register on all lanes, and ID reads 0x5445_5132 in place of 0x5445_5131, so that firmware can tell the mask
-sets apart.
+register on all lanes, and ID reads 0x5445_5132 in place of 0x5445_5131. ID[7:0] is the revision of the
+block's function, so firmware can tell release 1.1's function from release 1.2's. Release 1.3's compact
+derivative has release 1.2's function and ID, and its views are in ``compact/views/`` (section Compact
+derivative).
 
 The committed views are compared, at every whole sign-off run, with the ones that ``make views`` (release 1.1)
 and ``make eco-views`` (release 1.2) build from their final databases. The other views are rebuilt by
@@ -425,14 +428,15 @@ counts a register with a tied clock as unclocked. Their data input is tied low a
 flip-flop connects its data input and its reset, and must check which branch of the tree (free-running or
 gated) clocks it.
 
-The spares are part of the final netlist and of LVS. They are outside the scan chains. The spare flip-flops
-are plain flops and are not counted in the chain lengths above, so logic built from spares is not covered by
+The spares are part of the final netlist and of LVS. They are outside the scan chains. On ``tusk_eq`` the
+spare flip-flops are plain flops and are not counted in the chain lengths above, so logic built from spares is not covered by
 scan. Because every spare data input is a constant, no spare is on a timed path.
 
 Release 1.2 uses seven spares of cluster 27 (see the specification's section on the metal-only change). The
 nearest-spare script reads the DEF's connections as well as its components. A spare is used when one of its
 inputs is on a net that no spare tie cell drives, or its output is on a net; a spare flip-flop's clock does not
-count, since every spare flip-flop's clock is on a ``clk_core`` leaf. A spare input on no net is an error.
+count, since every spare flip-flop's clock is on a clock leaf from the start. A spare input on no net is an
+error.
 
 The nearest free spares of each kind to a point of the block are listed by ``scripts/spare_cells.py``. The point is
 given in um from the block's lower left corner, as in the pin table, and the script reads the final DEF, for
@@ -536,6 +540,48 @@ revisions (setup of registers, for example), so such a figure is not the offset 
      - -
      - -
      - -
+
+Compact derivative
+------------------
+
+Release 1.3 adds a second layout of release 1.2's function, ``tusk_eq_compact``, of 2404.32 by 601.02 um, for a
+chip that reserves a shorter strip between the front end and the filter bank. The cell name is ``tusk_eq`` in
+both layouts, so a chip holds one of them. Function, registers, port budgets, clocks, resets, test ports and
+ID (0x5445_5132) are release 1.2's. ID[7:0] is the revision of the block's function and reads the same on both
+layouts, so the chip's own ID register must tell them apart.
+
+The derivative's views are in ``compact/views/`` with the same file names as release 1.1's, and the rest in
+``build/compact/final`` and ``build/compact/views``, built by ``make compact`` and compared with the committed
+ones at every whole sign-off run of ``signoff/tusk_eq_compact.toml``. ``make compact-view-check`` reads them
+back at the port budgets as for ``tusk_eq``.
+
+The pins are release 1.1's, on the same edges and in the same order along each edge. The capture pins keep their
+x positions. The tap-write pins keep their distance from the east edge, so they lie 241.92 um further west than
+on ``tusk_eq``. The west pins follow one another every 2.10 um with ``clk_core`` at mid height (y = 300.30 um).
+
+.. include:: integration_pins_compact.rst
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block and leaves TopMetal2 free, as for ``tusk_eq``,
+and the same 10 um halo applies. ``VDD`` and ``VSS`` are TopMetal1 straps at the same 60 um pitch. The static drop
+analysis assumes the same chip straps as for ``tusk_eq`` (TopMetal2, VDD and VSS alternating every 150 um, the
+first VDD strap 100 um above the south edge), which cross the derivative's straps at 158 feed points, 78 on VDD
+and 80 on VSS (``signoff/tusk_eq_compact.power.toml``, written by ``make compact-power-sources``).
+
+With these feeds the derivative drops 0.062% (0.74 mV) at most on VDD and 0.050% on VSS, so the share of the
+3% that the block takes is the same as for ``tusk_eq``. Decap cells cover 74.8% of its free core area and hold
+about 0.62 nF, 3.25 times the workload's switched capacitance per cycle. The clock tree has ``tusk_eq``'s scheme;
+the project's clock report gives 2.836 ns mean insertion and 0.399 ns skew over the 4,715 ``clk_core`` sinks
+(macro clock pins and spare flip-flops included) at the slow corner, against 2.923 ns and 0.333 ns on release
+1.2's layout. In sign-off the derivative has +0.303 ns setup and +0.060 ns hold. With the kit's cell Liberty on
+sign-off's parasitics every kind of path keeps at least +0.091 ns setup and +0.038 ns hold, in both modes at
+every corner (record run of the derivative, run record Release 1.3).
+
+The derivative's spare flip-flops are scan flops (``sg13g2_sdfrbpq_1``). Those of the four west-zone clusters
+are clocked by ``clk_fabric`` leaves and the others by ``clk_core`` leaves, so a metal-only change of the
+slave can add a fabric register that joins chain 7 (specification, Release 1.3 compact derivative). The
+nearest-spare script lists scan flops separately for each clock. The derivative's clusters:
+
+.. include:: integration_spares_compact.rst
 
 Known misses
 ------------

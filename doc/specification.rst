@@ -1054,6 +1054,139 @@ under ``eco/views`` and a frozen table that starts at release 1.1's final databa
 pins, pin order, outline, ports and clock tree, with TopVia1 and TopMetal1 unchanged. Its goals allow no added,
 removed, resized or moved cell and no more rerouted nets than the patch's 32.
 
+Release 1.3 compact derivative
+------------------------------
+
+Release 1.3 lays release 1.2's function out again on a smaller outline, as a second level ``tusk_eq_compact``
+for a chip that reserves a shorter strip between the front end and the filter bank. The top module and cell name
+stay ``tusk_eq``, and a chip holds one of the two layouts. The derivative is built from release 1.2's patched RTL
+copy and its synthesis (``build/eco/synth``), so its function, registers and ID (0x5445_5132) are release 1.2's,
+and it signs off with release 1.2's design file and testbench. Release 1.1's RTL, flow scripts, settings and
+generated files stay as released, and release 1.2 is still built on release 1.1's layout in the same checkout.
+
+The derivative's settings are in ``flow/tusk_eq_compact/setup.tcl``, which reads release 1.1's settings and
+changes the outline, the pin order, the placement density, the utilization limit and the spare flip-flops. Its
+make rules (``compact/compact.mk``) run release 1.1's stage scripts on these settings, with scripts of its own
+where a stage changes: the floorplan places the pins in release 1.1's order, the clock stage makes the
+derivative's spare flip-flops, and a second round of release 1.1's ECO script runs on the routed and repaired
+database with that database's own extraction and a setup margin of 0.12 ns, ahead of the finishing stage. In the
+denser band the first round's rerouted nets came out up to 0.11 ns slower than the round's estimate, which left
+two kinds of path under the kit-revision margin, and the second round sized them up. Every rule sets its own
+build, final, views and sign-off folders under ``build/compact``, so neither chain writes a file of the other and
+``make signoff`` runs them side by side.
+
+Outline
+~~~~~~~
+
+The outline is derived as release 1.0's was. Release 1.2's scan-replaced netlist holds 558,578 um2 of standard
+cells and the five macros 334,827 um2, so a starting utilization of 65% needs a core of 1,374,469 um2. With
+release 1.0's core margins (10.08 um and 11.34 um) a 4:1 die of that core is 600.1 um tall. The core is rounded
+to the nearest whole number of rows (153 rows of 3.78 um) and of sites (4,967 sites of 0.48 um, rounding the
+half site up, as release 1.0 did). The die is 2,404.32 um by 601.02 um (1,445,045 um2, aspect 4.0004), 17.4%
+less than release 1.1's 1,750,489 um2, and the core 2,384.16 um by 578.34 um, at a starting utilization of
+64.8%. These are the fixed ``die_size`` and ``core_margin`` of the derivative, and the floorplan check fails
+any other outline.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.1's scheme on the smaller core: the macros in two rows against the long edges, pin
+edges facing the band, north R0 and south MX, 10 um halos, data flowing west to east. The logic band is 316.4
+um tall instead of 376.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x from the die's west edge)
+     - Contents
+   * - 0 to 210 um
+     - AHB-Lite slave, crossings, sequencer and reset synchronizer, beside their west-edge pins
+   * - 210 to 357 um, north edge
+     - capture pins
+   * - 367 to 964 um, north row
+     - capture sample memory, then a 65 um channel, the history memory at 1,029 um, another 63 um channel
+   * - 1,329 to 2,113 um, north row
+     - the engine's stage memory, which ends 291 um short of the east edge
+   * - 1,068 to 1,853 um, south row
+     - coefficient memory, under the stage memory's western two thirds, with the engine between them
+   * - 1,863 to 1,968 um, south edge
+     - tap-write pins
+   * - 1,978 to 2,394 um, south row
+     - tap memory, with the tap converter north of it
+
+The coefficient memory cannot lie wholly under the stage memory, because the tap memory and the tap-write pins
+take the east end of the south row and the stage memory cannot start before the second strap channel. The two
+north channels hold one TopMetal1 strap of each supply and carry soft placement blockages, as in release 1.1.
+
+The pins are release 1.1's, on the same edges and in the same order along each edge, which the floorplan check
+compares with release 1.1's committed abstract. The capture pins keep their x positions, because the capture
+window is as far from the west edge as before. The tap-write pins keep their distance from the east edge, so
+they lie 241.92 um further west. The west pins follow one another every 2.10 um (five Metal3 tracks) with
+``clk_core`` at mid height, because release 1.1's spread of 389 um with ``clk_core`` near its lower end does not
+fit the shorter edge.
+
+The placement density and the utilization limit are derived from the placed cells, not scaled from release 1.1.
+The rows offer 993,767 um2 of sites outside the halos. Release 1.1's final layout holds 691,807 um2 of cells, and
+the derivative's buffering of the denser band adds a little to that, so about 700,000 um2, or 0.70 of the rows.
+Global placement takes that share as its density target (0.70), so that no region is packed denser at global
+placement than the finished band is on average. On the floorplan check's measure (cells and macros over the
+core) those cells give 0.75, and the limit is 0.77. The finished layout holds 690,007 um2 of cells (0.69 of the rows), 0.743 on the check's measure.
+
+Power grid, clock tree and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and the clock tree are release 1.1's, laid out on the derivative's core: Metal5 band straps at a 60.48
+um pitch, Metal5 macro straps at 20 um, TopMetal1 straps at 60 um, the ``clk_core`` trunk along the band's centre
+line (y = 300.5 um) with taps in eight sections and local trees. The static drop analysis assumes the same chip
+straps as for ``tusk_eq`` (TopMetal2, VDD and VSS alternating every 150 um, the first VDD strap 100 um above
+the south edge). ``scripts/power_sources.tcl`` writes the derivative's 158 feed points (78 on VDD's 39 straps,
+80 on VSS's 40 straps) from its own grid into ``signoff/tusk_eq_compact.power.toml``. Release 1.1's file is not
+regenerated.
+
+Spare cells and the fabric register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid is release 1.1's: a cluster at every point of a 16 by 4 grid (149.0 um by 144.6 um) that keeps
+25 um from every macro, 43 clusters of 18 spares each. The 774 spares are 2.0% of the block's other
+39,062 logic and clock cells (ties and diodes aside). Each cluster holds release 1.1's kinds, but its two flip-flops are the scan flop
+``sg13g2_sdfrbpq_1`` (D, SCD, SCE and RESET_B each on a tie cell of its own), so that a register built from a
+spare can join a scan chain. The four west-zone clusters beside the AHB-Lite slave (``spare_c00``, ``c07``,
+``c23`` and ``c39``, whose centres lie within 200 um of the core's west edge) take their flip-flops' clocks from
+``clk_fabric`` leaves, the others from ``clk_core`` leaves, each from the nearest leaf with room under the fanout
+limit of 8. The floorplan check counts the spare flip-flops by the clock port behind their clock pins (78 on
+``clk_core``, 8 on ``clk_fabric``) and fails a west-zone flip-flop on ``clk_core``, any other on ``clk_fabric``,
+or a spare flip-flop that is not a scan flop.
+
+A metal-only change of the slave that needs a register makes it from a west-zone spare flip-flop, so that the
+register is clocked by ``clk_fabric`` and full scan still holds:
+
+1. D takes the register's next state from the spares and nets of the change.
+2. RESET_B moves from its tie cell to a net of the ``ahb_hresetn`` buffer tree that resets only ``clk_fabric``
+   flops and has room under the fanout limit, so that the register is reset with the other fabric flops and is
+   controlled by the tester through ``ahb_hresetn`` in scan modes.
+3. The flop joins chain 7 as its new last flop: SCE moves to a scan enable net of chain 7's flops with room,
+   SCD to the output of chain 7's last flop, and the flop's Q to the input of the buffer that drives
+   ``scan_out[7]``. The chain still ends on a flop with an asynchronous reset.
+4. The scan-shift check's chain list gains one line, ``7 84 <spare name>``, so chain 7 is 85 flops long.
+
+Each tie cell that a change leaves stays in place, alone on its net. The scan-shift check leaves spare scan flops
+that are on no chain out by their name, and counts a joined one by the list. ``scripts/scan_shift/join_spare.py``
+makes steps 2 to 4 on a copy of the derivative's final netlist for ``spare_c07_sdff1``, and ``make
+compact-spare-join`` shows that the joined netlist shifts with the gained list and that neither list fits the
+other netlist. Timing of the new wires in shift mode is left to the change's own sign-off. Release 1.2's rule
+(no spare flip-flop in a metal-only change) stands for release 1.1's layout, whose spare flip-flops are plain
+flops on ``clk_core``.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Decap cells go in at the route stage and survive the ECO rounds as in release 1.1. The derivative's free core
+area (its rows less the macros and every cell other than a decap or fill cell) is 303,760 um2, half of release
+1.1's. The finished layout holds 14,842 ``sg13g2_decap_8`` and 5,352 ``sg13g2_decap_4`` cells, 227,348 um2 or
+74.8% of that area, which give 622 pF with the typical models, 3.25 times the switched capacitance per
+cycle of the workload (191 pF at sign-off's 38.58 mW). The share is lower than release 1.1's 80.4% because
+the rows along the macro pin edges and the reserve lines take the same sites out of a free area half as large.
+
 Verification
 ------------
 

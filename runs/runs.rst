@@ -248,3 +248,23 @@ figure that the stage does not produce.
      - 0
      - 0.612
      - Release 1.2
+   * - Release 1.3 derivative, first run
+     - 50d2a47
+     - route (0 overflow, 0 violations), first ECO round, sign-off stopped before DRC; kit-revision margin -0.027 ns
+     - +0.172
+     - 0
+     - +0.060
+     - 0
+     - -
+     - 0.743
+     - Release 1.3
+   * - Release 1.3 derivative, second ECO round and record
+     - 2e236a0, d59ef37
+     - second ECO round, sign-off with --record (PASS), own checks
+     - +0.303
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.743
+     - Release 1.3

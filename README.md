@@ -5,7 +5,8 @@ link training it captures one 64-symbol window of all four pairs and solves each
 decision-feedback and near-end crosstalk taps with a least-squares lattice in a-posteriori form, 32 stages per
 pair, then writes the taps to the filter bank. It is one flat IHP SG13G2 block, `tusk_eq`, at 140 MHz, with one
 lattice engine and five SRAM macros, decap cells over 80% of its free core area and 50 clusters of spare cells
-for metal-only changes.
+for metal-only changes. Release 1.3 adds a second layout of the same function, `tusk_eq_compact`, on a 4:1
+outline 17% smaller (2404 x 601 um), with its own views in `compact/views`.
 
 ![Routed tusk_eq](doc/images/tusk_eq_layout.png)
 
@@ -13,6 +14,16 @@ The routed block of release 1.1 (2646 x 662 um): the capture memories and the en
 north edge, the coefficient and tap memories along the south edge, and the logic band between them. The blue
 areas are the decap cells' Metal1. Release 1.2 changes only wiring; its patch is drawn in the run record
 Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
+
+![Routed tusk_eq_compact](doc/images/tusk_eq_compact_layout.png)
+
+The routed compact derivative of release 1.3 (2404 x 601 um), drawn by `make compact-picture` from the record
+run's GDS: the same floorplan scheme on a band 60 um shorter.
+
+**Release 1.3 is not declared yet; its candidate is commit d59ef37.** The derivative's record run (flow of
+2e236a0, with a second ECO round) ended `SIGNOFF PASS tusk_eq_compact: 30 passed; not applicable: frozen, levels,
+faults, record`, and every own check passed on its layout (run record Release 1.3). The clean-checkout `make
+signoff` of all three configurations on d59ef37 has not ended yet.
 
 **Release 1.2 is commit 5d7d9b3, signed off.** It is a metal-only change of release 1.1: byte and even
 halfword reads on the AHB-Lite slave are answered like word reads, and ID reads 0x5445_5132. Seven spare cells
@@ -35,30 +46,34 @@ e680d45). The committed views in `views/` are those that `make views` built ther
 
 Figures come from the release runs of each release (records in `runs/`, table in `runs/runs.rst`); the
 release 1.1 figures are from the record run of a8c48b9 and the release runs of e680d45 on the same layout, and
-the release 1.2 figures from the clean-checkout `make signoff` of 5d7d9b3 (run record Release 1.2).
+the release 1.2 figures from the clean-checkout `make signoff` of 5d7d9b3 (run record Release 1.2), and the
+release 1.3 figures from the derivative's record run, which the clean-checkout `make signoff` of d59ef37
+repeated (run record Release 1.3).
 
-| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Run |
-|---|---|---|---|---|---|
-| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | sign-off |
-| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | sign-off |
-| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | +0.075 ns, +0.041 ns (same paths) | `make revision-margin` in `make signoff` |
-| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | +0.390 ns slow, +4.416 ns fast | `scripts/loop_slack.py` in `make signoff` |
-| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | unchanged (80.4%) | `make decap-report` in `make signoff` |
-| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | 7 used (cluster 27), 893 free | floorplan check in `make signoff` |
-| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | 67,061 cycles | bench run `workload` |
-| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | 42,734 synthesised cells of the patched RTL; layout cells unchanged | sign-off |
-| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | unchanged | sign-off goals, floorplan check |
-| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | 0.057% | sign-off |
-| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | 38.9 mW | sign-off |
-| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | 0 markers, passed | sign-off |
-| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 | CI, `make signoff` |
-| Narrow reads, ID | 1.2: byte and even halfword reads answered like word reads, ID 0x5445_5132, nothing else changed | | | bench passes with run `access_sizes` (every size and offset at every register); mutants 26/30 and 19/20 | sign-off `bench`, `mutants`, `equiv`, `rtl` |
-| Metal-only change | 1.2: no cell added, removed, resized or moved; base layers, pins, outline, ports, clock tree, TopVia1 and TopMetal1 kept; only the patch's nets rerouted | | | 0, 0, 0, 0 cells; 32 nets rerouted of 32; 9 masks changed | sign-off `frozen`, `goals`; `make eco` wiring and mask checks |
-| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | committed in `eco/views`, equal to the rebuilt ones, view check passes | sign-off `rebuilt`, view check |
+| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Run |
+|---|---|---|---|---|---|---|
+| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | sign-off |
+| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | sign-off |
+| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | +0.075 ns, +0.041 ns (same paths) | +0.091 ns, +0.038 ns | `make revision-margin` in `make signoff` |
+| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | +0.390 ns slow, +4.416 ns fast | +0.212 ns slow, +4.306 ns fast | `scripts/loop_slack.py` in `make signoff` |
+| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | unchanged (80.4%) | 74.8% (227,348 of 303,760 um2), 0.62 nF, 3.25 times | `make decap-report` in `make signoff` |
+| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | 7 used (cluster 27), 893 free | 774 spares in 43 clusters (2.0%); spare flip-flops are scan flops, 8 on `clk_fabric` in the west zone | floorplan check in `make signoff` |
+| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | bench run `workload` |
+| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | 42,734 synthesised cells of the patched RTL; layout cells unchanged | release 1.2's netlist, 46,996 placed cells | sign-off |
+| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | unchanged | 1.3: 4:1 from 65% starting utilization: 2404.32 x 601.02 um, start 0.6479, 0.7432 placed | sign-off goals, floorplan check |
+| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | 0.057% | 0.062% (0.74 mV on VDD, 0.050% on VSS), 158 own feed points | sign-off |
+| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | 38.9 mW | 38.6 mW | sign-off |
+| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | 0 markers, passed | 0 markers, passed | sign-off |
+| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 | release 1.1's pins by edge in release 1.1's order, held by the floorplan check | CI, `make signoff` |
+| Narrow reads, ID | 1.2: byte and even halfword reads answered like word reads, ID 0x5445_5132, nothing else changed | | | bench passes with run `access_sizes` (every size and offset at every register); mutants 26/30 and 19/20 | release 1.2's function and ID (ID[7:0] is the function revision) | sign-off `bench`, `mutants`, `equiv`, `rtl` |
+| Metal-only change | 1.2: no cell added, removed, resized or moved; base layers, pins, outline, ports, clock tree, TopVia1 and TopMetal1 kept; only the patch's nets rerouted | | | 0, 0, 0, 0 cells; 32 nets rerouted of 32; 9 masks changed | | sign-off `frozen`, `goals`; `make eco` wiring and mask checks |
+| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | committed in `eco/views`, equal to the rebuilt ones, view check passes | committed in `compact/views`, equal to the rebuilt ones, view check passes | sign-off `rebuilt`, view check |
 
 ## Closed and open
 
-Closed: release 1.2's metal-only change (patches in `eco/`, the spare patch, the ECO stage with its base
+Closed: release 1.3's compact derivative (its settings and make rules in `flow/tusk_eq_compact` and
+`compact/compact.mk`, own floorplan, clock and second ECO stages, own feed points, views, pin and spare tables,
+scan spare flip-flops with a chain-7 join test, sign-off configuration and review rows C-1 to C-6); release 1.2's metal-only change (patches in `eco/`, the spare patch, the ECO stage with its base
 fingerprint, wiring and mask checks, its own sign-off configuration, views and review rows E-1 to E-5); the
 specification, interface, design review (with the release 1.1 rows H-1 to H-5) and integration notes; the bit-exact model and its tests; the full RTL (frozen at d94272f); the self-checking testbench
 (coverage and mutant bars met, locked as released); the flow from synthesis to GDS with scan, the designed clock
@@ -79,12 +94,16 @@ Open (each in `signoff/pending` with its figure, or below):
 - The spare flip-flops' clocks are on `clk_core` leaves, not tied low as the plan asked, because sign-off
   counts a register with a tied clock as unclocked (run record Release 1.1).
 - DRC density is not checked (left to the chip), and no dynamic drop analysis was run.
-- A later metal-only change cannot add a `clk_fabric` register from spares: every spare flip-flop is on
-  `clk_core` (run record Release 1.2, Next metal-only change).
+- On release 1.1's layout a later metal-only change cannot add a `clk_fabric` register from spares: every spare
+  flip-flop there is a plain flop on `clk_core` (run record Release 1.2, Next metal-only change). The compact
+  derivative has scan spare flip-flops on `clk_fabric` for this; the join to chain 7 is checked by simulation only,
+  and its shift-mode timing is left to that change's sign-off.
+- The derivative's `clk_core` skew is 0.399 ns at the slow corner against 0.333 ns on release 1.2 (run record
+  Release 1.3); no bar applies.
 
 ## Use
 
-The project needs GNU patch (for the change's sources), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP SG13G2 platform in
+The project needs GNU patch (for the change's sources), `taskset` (util-linux, for `make signoff`), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP SG13G2 platform in
 `$FLOW_HOME` (its wire parasitics and the Liberty copy that sign-off reads), yosys (with read_slang), OpenROAD,
 Verilator, Icarus Verilog, KLayout, ngspice (decap capacitance), Python 3 with numpy and pytest
 (`model/requirements.txt`), and the sign-off command `signoff`, which is installed on the machine and not part
@@ -93,17 +112,19 @@ of this repository.
 The test command is `bash .ci/run`. It installs the Python packages and runs `make ci`: the model tests, a check
 that the committed vectors are the model's, the unit tests, the flow scripts' self-tests, `signoff` on the
 bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make eco-bench`, with the
-patches applied), the flow through global placement with its constraint, macro and supply checks,
-`signoff --early` on the placed database, and the floorplan, scan and spare-reservation check. On 5d7d9b3 it
-took 27 minutes on the development machine with an empty `HOME`, beside a `make signoff` run, most of it in the
-bench, coverage and mutant builds.
+patches applied), release 1.1's flow and the derivative's through global placement side by side, each with its
+constraint, macro and supply checks and the floorplan, scan and spare-reservation check, and `signoff --early`
+on both placed databases. On 2e236a0 it took 29 minutes (1,744 s) on the development machine with an empty
+`HOME`, beside a sign-off run, most of it in the bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|---|
 | `make finish`, `make views` | the flow to the final database, netlist and GDS in `build/flow/final`; the abstract LEF, Liberty of both modes and corners, SPEF of both corners, netlist and hand-off SDC in `build/flow/views` |
 | `make views-update` | copies the built LEF, Liberty and SDC into `views/` and writes the pin and spare tables of the integration notes |
 | `make view-check` | reads the views back into a wrapper at the port budgets and compares the port slacks with the block's, at both corners |
-| `make signoff` | release 1.1: the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan and spares, clock skew and insertion, four-state, scan shift, constraint check with the spares in, decap report, kit-revision margin); then release 1.2's change, its sign-off configuration and the same own checks on its layout with the rewiring self-test and the view check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.1: the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan and spares, clock skew and insertion, four-state, scan shift, constraint check with the spares in, decap report, kit-revision margin); then release 1.2's change, its sign-off configuration and the same own checks on its layout with the rewiring self-test and the view check; beside that chain (on CPUs 0 to 7) the derivative's chain (CPUs 8 to 14); at the end release 1.1's rebuilt GDS against its fingerprint; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make compact`, `make compact-signoff` | the derivative's flow to its final database, GDS and views in `build/compact`; its whole sign-off configuration, then the own checks on its layout, the chain-7 join test and the view check (part of `make signoff`) |
+| `make compact-views-update`, `make compact-power-sources` | copies the derivative's views into `compact/views` and writes its pin and spare tables; writes its feed points from its own grid |
 | `make eco`, `make eco-views` | release 1.2 on release 1.1's final database: base fingerprint check, rewiring, routing of the patch's nets alone, splice, wiring and mask checks, in `build/eco` |
 | `make eco-bench`, `make eco-signoff` | `signoff` on the change's lock, design and bench; the change's whole sign-off configuration and the own checks on its layout (part of `make signoff`) |
 | `python3 scripts/spare_cells.py nearest --def build/flow/final/tusk_eq.def --x X --y Y` | the nearest spares of each kind to a point, for a metal-only change |
@@ -119,12 +140,13 @@ bench, coverage and mutant builds.
 |---|---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `views/` | hand-off LEF, Liberty and SDC of release 1.1, generated by `make views-update` |
+| `compact/` | release 1.3: the derivative's make rules and its hand-off views (`compact/views`, generated by `make compact-views-update`); its settings and stage scripts are in `flow/tusk_eq_compact` |
 | `eco/` | release 1.2: RTL and testbench patches, design file, spare patch, ECO stage scripts, base fingerprint, and the hand-off views (`eco/views`, generated by `make eco-views-update`) |
 | `model/` | reference model, slot table, their tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit tests, vectors and own test inputs (`tests/cases`) |
 | `constraints/` | SDC for the functional and the scan shift mode |
-| `flow/` | the Tcl flow library and the block's stage scripts |
+| `flow/` | the Tcl flow library, release 1.1's stage scripts and settings (`flow/tusk_eq`) and the derivative's (`flow/tusk_eq_compact`) |
 | `scripts/` | the project's own checks and reports (`worst_paths.tcl`: the worst path of each kind per mode and corner; `revision_margin.py`: the same with the kit's cell Liberty against the bars; `decap_report.py`, `spare_cells.py`) |
 | `signoff/` | sign-off configuration, signed-off limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
