@@ -160,7 +160,7 @@ report)::
 Release runs
 ------------
 
-@@RELEASE@@
+A clone of d59ef37 with an empty build folder was running `make signoff` when this section was written.
 
 Not checked
 -----------
