@@ -628,8 +628,9 @@ spares are 2.3% of the block's other 39,160 logic and clock cells (ties and diod
 
 Most late fixes change one enable or select equation, so two-input gates and the three-input AND-OR forms are
 the most numerous. Every kind has at least two members in each cluster, so that a change can take one without
-leaving the area empty of that kind. The flip-flops are plain ones, because a spare is never stitched into a scan
-chain.
+leaving the area empty of that kind. On ``tusk_eq`` the flip-flops are plain ones and are never stitched into a
+scan chain. The compact derivative of release 1.3 uses scan flops instead, so that a register made from a spare
+can join a chain.
 
 Their sites are reserved as hard placement blockages before global placement, and the cells are created on them
 at the end of the clock stage, so that neither scan stitching, the placement of the clock gates nor the tree
