@@ -66,7 +66,10 @@ compact-signoff SIGNOFF_FLAGS=--record`` (43 minutes for sign-off, the DRC's ext
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS tusk_eq_compact: 30 passed; not applicable: frozen, levels, faults, record
 
-Its figures are the ``tusk_eq_compact`` rows of ``runs/signoff.csv`` (d59ef37). The own checks on the layout
+Its figures are the ``tusk_eq_compact`` rows of ``runs/signoff.csv`` (d59ef37). The
+development build's stages up to routing were run before the floorplan check's utilization limit was set from
+0.80 to 0.77 in the derivative's settings; that value is read by the check alone, so those stages' stamps were
+updated by hand rather than rerun. The clean-checkout run below rebuilt every stage from the committed files. The own checks on the layout
 then passed: loop slack, floorplan (0.7432 placed, spare flip-flops 78 on ``clk_core`` and 8 on ``clk_fabric``,
 226 pins in release 1.1's order), clock report, four-state on the final netlist with the change's ID and narrow
 reads, scan shift through 8 chains, constraint check in both modes, decap report, kit-revision margin, the
