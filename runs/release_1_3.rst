@@ -163,7 +163,34 @@ report)::
 Release runs
 ------------
 
-A clone of d59ef37 with an empty build folder was running `make signoff` when this section was written.
+A clone of d59ef37 with ``build`` linked to an empty folder ran ``make signoff`` (2 hours 12 minutes, exit status 0). Release 1.2's
+synthesis came first, then the two chains side by side: release 1.1's flow, sign-off and own checks followed by
+release 1.2's change, sign-off and own checks on CPUs 0 to 7, and the derivative's flow, sign-off and own checks on
+CPUs 8 to 14. The derivative's final DEF is byte-equal to the record run's::
+
+    SIGNOFF PASS tusk_eq: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tusk_eq_compact: 31 passed; not applicable: frozen, levels, faults
+    figures: ... power_mw=38.583 period_ns=7.14 setup_slack_ns=0.30311 hold_slack_ns=0.059726 ...
+    | slow | clk_core | 4715 | 5 | 2.574 | 2.836 | 2.974 | 0.399 | 0.047 | 0.173 | 0.258 |
+    decap share of the free area 0.748 (at least 0.500)
+    revision margin: PASS
+    join-spare: chain 7: 85 flops, spare_c07_sdff1 added as index 84
+    check_views: pass
+    gds_fingerprint: 9 of 34 layers differ, 0 of them outside the allowed list
+    SIGNOFF PASS tusk_eq_eco: 32 passed; not applicable: levels, faults
+    gds_fingerprint: pass, build/flow/final/tusk_eq.gds matches eco/base_fingerprint.txt on all 34 layers
+
+The last line is the check of release 1.1's rebuilt GDS after both chains had ended; release 1.2's base check
+had passed on it as well. Every own check passed on each of the three layouts (loop slack, floorplan, clock
+report, four-state, scan shift, constraint check in both modes, decap report, kit-revision margin; the view check
+and the rewiring self-test on release 1.2's and the view check and the chain-7 join on the derivative's).
+``make signoff`` does not run release 1.1's view check, as in releases 1.1 and 1.2; ``make view-check`` ran on
+the same build afterwards and passed in both modes. The derivative's ``record`` check compared the run with the
+record run's rows and passed (18 of 18).
+
+Beside it, once the derivative's views were built, ``signoff run signoff/tusk_eq_compact.toml --release --out
+build/compact/signoff/release -j 6`` ran on the same build (37 minutes) and ended ``SIGNOFF PASS tusk_eq_compact:
+31 passed; not applicable: frozen, levels, faults``, with the same figures.
 
 Not checked
 -----------

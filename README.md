@@ -20,10 +20,15 @@ Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
 The routed compact derivative of release 1.3 (2404 x 601 um), drawn by `make compact-picture` from the record
 run's GDS: the same floorplan scheme on a band 60 um shorter.
 
-**Release 1.3 is not declared yet; its candidate is commit d59ef37.** The derivative's record run (flow of
-2e236a0, with a second ECO round) ended `SIGNOFF PASS tusk_eq_compact: 30 passed; not applicable: frozen, levels,
-faults, record`, and every own check passed on its layout (run record Release 1.3). The clean-checkout `make
-signoff` of all three configurations on d59ef37 has not ended yet.
+**Release 1.3 is commit d59ef37, signed off.** It adds the compact derivative `tusk_eq_compact`: release 1.2's
+function on a 2404.32 x 601.02 um outline (65% starting utilization), with its own floorplan, grid, clock tree,
+scan spare flip-flops (those of the west zone on `clk_fabric`), decap and views. In a clone of d59ef37 whose
+build folder started empty, `make signoff` built and signed off all three configurations side by side and ended
+`SIGNOFF PASS tusk_eq: 31 passed`, `SIGNOFF PASS tusk_eq_eco: 32 passed` and `SIGNOFF PASS tusk_eq_compact: 31
+passed` (not applicable: frozen, levels, faults), every own check passed on each layout, release 1.1's rebuilt
+GDS matched its fingerprint on all 34 layers after both chains, and `make` exited with status 0 (2 h 12 min);
+`signoff run signoff/tusk_eq_compact.toml --release` on the same build ended `SIGNOFF PASS tusk_eq_compact: 31
+passed` (run record Release 1.3). Later commits add only documents and the run record.
 
 **Release 1.2 is commit 5d7d9b3, signed off.** It is a metal-only change of release 1.1: byte and even
 halfword reads on the AHB-Lite slave are answered like word reads, and ID reads 0x5445_5132. Seven spare cells
