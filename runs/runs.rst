@@ -268,3 +268,13 @@ figure that the stage does not produce.
      - 0
      - 0.743
      - Release 1.3
+   * - Release 1.3, clean-checkout make signoff and --release
+     - d59ef37
+     - all three layouts from an empty build folder, side by side; sign-off of the three configurations (PASS), the derivative's release run (PASS), own checks, base fingerprint
+     - +0.303
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.743
+     - Release 1.3
