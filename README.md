@@ -119,8 +119,9 @@ that the committed vectors are the model's, the unit tests, the flow scripts' se
 bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make eco-bench`, with the
 patches applied), release 1.1's flow and the derivative's through global placement side by side, each with its
 constraint, macro and supply checks and the floorplan, scan and spare-reservation check, and `signoff --early`
-on both placed databases. On 2e236a0 it took 29 minutes (1,744 s) on the development machine with an empty
-`HOME`, beside a sign-off run, most of it in the bench, coverage and mutant builds.
+on both placed databases. On f264f74 it took 33 minutes (1,955 s) on the development machine with an empty
+`HOME`, beside the release 1.3 `make signoff` run, and on 2e236a0 29 minutes beside a sign-off run; most of it
+is the bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|---|
