@@ -25,7 +25,8 @@ function on a 2404.32 x 601.02 um outline (65% starting utilization), with its o
 scan spare flip-flops (those of the west zone on `clk_fabric`), decap and views. In a clone of d59ef37 whose
 build folder started empty, `make signoff` built and signed off all three configurations side by side and ended
 `SIGNOFF PASS tusk_eq: 31 passed`, `SIGNOFF PASS tusk_eq_eco: 32 passed` and `SIGNOFF PASS tusk_eq_compact: 31
-passed` (not applicable: frozen, levels, faults), every own check passed on each layout, release 1.1's rebuilt
+passed` (not applicable: levels, faults, and frozen for the first and last), every own check passed on each
+layout (release 1.1's view check by `make view-check` on the same build afterwards), release 1.1's rebuilt
 GDS matched its fingerprint on all 34 layers after both chains, and `make` exited with status 0 (2 h 12 min);
 `signoff run signoff/tusk_eq_compact.toml --release` on the same build ended `SIGNOFF PASS tusk_eq_compact: 31
 passed` (run record Release 1.3). Later commits add only documents and the run record.
