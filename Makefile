@@ -102,6 +102,12 @@ flow-script-tests:
 	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py --self-test
 	$(PYTHON) scripts/net_wiring.py --self-test
 	$(PYTHON) scripts/scan_shift/join_spare.py --self-test
+	$(PYTHON) scripts/clock_gating.py --self-test
+	$(PYTHON) scripts/lef_compare.py --self-test --reference views/$(DESIGN).lef
+	$(PYTHON) scripts/power_groups.py --self-test
+	$(PYTHON) scripts/gate_margin.py --self-test
+	$(PYTHON) scripts/gating_rule.py --self-test
+	$(PYTHON) scripts/enable_rates.py --self-test
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -235,12 +241,12 @@ cases-check: cases
 early: $(FLOW_BUILD)/4_global_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
-ci: model cases-check unit flow-script-tests bench eco-bench mutants coverage ci-flows early compact-early
+ci: model cases-check unit flow-script-tests bench eco-bench mutants coverage ci-flows early compact-early lp-early
 
-# release 1.1's flow and the derivative's to global placement, side by side
+# release 1.1's flow, the derivative's and the low-power level's to global placement, side by side
 .PHONY: ci-flows
 ci-flows: eco-synth
-	$(MAKE) -j2 --output-sync=target ci-flow compact-ci-flow
+	$(MAKE) -j3 --output-sync=target ci-flow compact-ci-flow lp-ci-flow
 
 # the chip's feed points for the static drop, regenerated when the top straps move
 .PHONY: power-sources own-checks signoff-run signoff
@@ -288,24 +294,29 @@ signoff-run: $(FINAL).odb $(FINAL).gds $(FINAL).v synth $(VIEWS)
 # release 1.1's layout and sign-off, then release 1.2's change on it
 .PHONY: release-chain
 release-chain: signoff-run
-	$(MAKE) own-checks
+	$(MAKE) own-checks view-check
 	$(MAKE) eco-signoff
 
-# release 1.3's derivative beside them, each chain on cores of its own (the router and sign-off take eight
-# threads), and release 1.1's rebuilt GDS held to its fingerprint once both have ended
-RELEASE_CORES := 0-7
-COMPACT_CORES := 8-14
+# release 1.3's derivative and release 1.4's level beside them, each chain on cores of its own, the longest
+# with the most, and release 1.1's rebuilt GDS held to its fingerprint once all have ended. The router and
+# sign-off ask for eight threads and share their chain's cores.
+RELEASE_CORES := 0-5
+COMPACT_CORES := 6-10
+LP_CORES := 11-14
 signoff:
-	$(MAKE) eco-synth
-	$(MAKE) -j2 --output-sync=line signoff-chains
+	$(MAKE) eco-synth lp-synth
+	$(MAKE) -j3 --output-sync=line signoff-chains
 	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py check $(FINAL).gds --fingerprint eco/base_fingerprint.txt
 
-.PHONY: signoff-chains release-chain-pinned compact-chain-pinned
-signoff-chains: release-chain-pinned compact-chain-pinned
+.PHONY: signoff-chains release-chain-pinned compact-chain-pinned lp-chain-pinned
+signoff-chains: release-chain-pinned compact-chain-pinned lp-chain-pinned
 release-chain-pinned:
 	taskset -c $(RELEASE_CORES) $(MAKE) -j1 release-chain
 compact-chain-pinned:
 	taskset -c $(COMPACT_CORES) $(MAKE) -j1 compact-signoff
+lp-chain-pinned:
+	taskset -c $(LP_CORES) $(MAKE) -j1 lp-signoff
 
 include eco/eco.mk
 include compact/compact.mk
+include lp/lp.mk

@@ -20,6 +20,7 @@ MASTERS = {
     "sg13g2_mux2_1": ("mux2", 4.80, ("A0", "A1", "S"), ("X",)),
     "sg13g2_dfrbp_1": ("dff", 13.92, ("D", "RESET_B", "CLK"), ("Q", "Q_N")),
     "sg13g2_sdfrbpq_1": ("sdff", 16.80, ("D", "SCD", "SCE", "RESET_B", "CLK"), ("Q",)),
+    "sg13g2_slgcp_1": ("gate", 8.16, ("GATE", "SCE", "CLK"), ("GCLK",)),
     "sg13g2_tielo": ("tie", 1.92, (), ("L_LO",)),
     "sg13g2_tiehi": ("tie", 1.92, (), ("L_HI",)),
 }
@@ -35,8 +36,14 @@ KINDS = {
     "mux2": "mux2",
     "dff": "flip-flop",
     "sdff": "scan flip-flop",
+    "gate": "clock gate",
 }
 FLIP_FLOPS = ("dff", "sdff")
+# kinds that only some layouts have
+OPTIONAL = ("gate",)
+# a spare clock gate sits on a clock leaf and a scan enable net and clocks its cluster's flip-flops from the start,
+# so only its enable tells whether a change has used it
+GATE_FIXED_PINS = ("CLK", "SCE", "GCLK")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SPARE_NAME = re.compile(r"^spare_c(\d\d)_(%s|tie)_?\d+$" % "|".join(KINDS))
 
@@ -191,13 +198,14 @@ def connect(cells, nets):
         if cell["kind"] == "tie":
             continue
         kind, width, inputs, outputs = MASTERS[cell["master"]]
+        fixed = GATE_FIXED_PINS if cell["kind"] == "gate" else (CLOCK_PIN,)
         for pin in inputs:
             net = cell["pins"].get(pin)
             if net is None:
                 floating.append("%s %s" % (cell["name"], pin))
-            elif pin != CLOCK_PIN and net not in tie_nets:
+            elif pin not in fixed and net not in tie_nets:
                 cell["used"] = True
-        if any(pin in cell["pins"] for pin in outputs):
+        if any(pin in cell["pins"] and pin not in fixed for pin in outputs):
             cell["used"] = True
     if floating:
         raise SpareError("%d spare input%s on no net (floating): %s%s" % (
@@ -239,7 +247,7 @@ def read_def(text):
                       "pins": {}, "used": False, "clock": None})
     if not any(cell["kind"] != "tie" for cell in cells):
         raise SpareError("no spare cells in the layout")
-    missing = [kind for kind in KINDS if kind not in FLIP_FLOPS and not any(cell["kind"] == kind for cell in cells)]
+    missing = [kind for kind in KINDS if kind not in FLIP_FLOPS + OPTIONAL and not any(cell["kind"] == kind for cell in cells)]
     if not any(cell["kind"] in FLIP_FLOPS for cell in cells):
         missing.append(" or ".join(FLIP_FLOPS))
     if missing:
@@ -423,7 +431,7 @@ def cluster_entries(number, x, y, separator, flop="sg13g2_dfrbp_1"):
     offset = 0.0
     ties = 0
     for master, (kind, width, inputs, outputs) in MASTERS.items():
-        if kind == "tie" or kind in FLIP_FLOPS and master != flop:
+        if kind == "tie" or kind in OPTIONAL or kind in FLIP_FLOPS and master != flop:
             continue
         name = "spare_c%02d_%s%s1" % (number, kind, separator)
         components.append(component(name, master, x + offset, y))
