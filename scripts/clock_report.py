@@ -65,7 +65,7 @@ def parse(lines, source):
             dump["macros"] = int(number(words[1], where))
         elif kind == "sink" and len(words) == 7:
             name, role, clock, late, early, slew = words[1:]
-            if role not in ("register", "macro"):
+            if role not in ("register", "macro", "held"):
                 raise ReportError("%s: unknown sink kind '%s'" % (where, role))
             dump["sinks"].append((name, role, clock, number(late, where), number(early, where), number(slew, where)))
         elif kind == "tree" and len(words) == 3:
@@ -94,7 +94,14 @@ def judge(dump, slew_limit):
             misses.append("%s: clock %s is ideal, so its tree is not measured" % (corner, clock))
     by_clock = {}
     macros = 0
+    held = 0
     for name, role, clock, late, early, slew in dump["sinks"]:
+        if role == "held":
+            if clock == "none" or not math.isfinite(late):
+                held += 1
+            else:
+                misses.append("%s: %s is clocked by %s behind its spare gate" % (corner, name, clock))
+            continue
         if clock == "none" or not math.isfinite(late) or not math.isfinite(early):
             misses.append("%s: %s %s has no clock arrival" % (corner, role, name))
             continue
@@ -144,6 +151,7 @@ def judge(dump, slew_limit):
             "slew": slowest[4],
             "slowest": slowest[0],
             "tree_slew": max((slew for name, slew in dump["tree"]), default=0.0),
+            "held": held,
         })
     return rows, misses
 
@@ -191,6 +199,9 @@ def format_report(rows, slew_limit):
     for row in rows:
         lines.append("%s %s: earliest %s, latest %s, largest slew at %s" % (
             row["corner"], row["clock"], row["earliest"], row["latest"], row["slowest"]))
+    held = sorted({(row["corner"], row["held"]) for row in rows if row["held"]})
+    for corner, count in held:
+        lines.append("%s: %d spare flip-flops behind spare clock gates are held off in this mode" % (corner, count))
     lines.append("")
     if slew_limit is None:
         lines.append("The SDC sets no clock-path slew limit, so slews are reported and not judged.")
@@ -252,6 +263,9 @@ def self_test():
     expect("truncated dump", GOOD.replace("end\n", ""), False)
     expect("no sinks", "\n".join(line for line in GOOD.splitlines() if not line.startswith("sink")), False)
     expect("garbled line", GOOD.replace("tree clock_root/X 0.08", "tree clock_root/X"), False)
+    expect("spare flop held behind its gate", GOOD.replace("end\n", "sink spare_c00_sdff1/CLK held none INF -INF 0\nend\n"), True)
+    expect("spare flop clocked behind its gate",
+           GOOD.replace("end\n", "sink spare_c00_sdff1/CLK held clk_core 2.30 2.10 0.05\nend\n"), False)
 
     rows, misses = judge(parse(GOOD.splitlines(), "good"), None)
     if abs(rows[0]["skew"] - 0.10) > 1e-9 or abs(rows[0]["mean"] - 2.15) > 1e-9:

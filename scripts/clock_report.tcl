@@ -25,6 +25,20 @@ proc pin_of {inst iterm} {
   return [sta::find_pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
 }
 
+# a spare flop behind a spare clock gate, whose enable is tied low, is clocked in the shift mode only
+proc sink_kind {inst iterm} {
+  if {[[$inst getMaster] isBlock]} {
+    return macro
+  }
+  set net [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::clock_gate_cell &&
+      [string match $::spare_prefix* [[$driver getInst] getName]]} {
+    return held
+  }
+  return register
+}
+
 proc is_sink {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || ([$master isSequential] && [$master getName] ne $::clock_gate_cell)}]
@@ -63,7 +77,7 @@ while {[llength $pending]} {
     set pin [pin_of $inst $iterm]
     if {[is_sink $inst]} {
       if {![get_property $pin is_register_clock]} continue
-      set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+      set kind [sink_kind $inst $iterm]
       set clocks [get_property $pin clocks]
       set name [expr {[llength $clocks] ? [join [lmap clock $clocks {get_name $clock}] ,] : "none"}]
       puts $out [format "sink %s %s %s %s %s %s" [get_full_name $pin] $kind $name \
@@ -89,8 +103,7 @@ foreach inst [$block getInsts] {
     if {$driver ne "NULL" && [string match $::tie_pattern [[[$driver getInst] getMaster] getName]]} continue
     set pin [pin_of $inst $iterm]
     if {![get_property $pin is_register_clock]} continue
-    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-    puts $out [format "sink %s %s none INF -INF 0" [get_full_name $pin] $kind]
+    puts $out [format "sink %s %s none INF -INF 0" [get_full_name $pin] [sink_kind $inst $iterm]]
   }
 }
 puts $out "end"

@@ -21,6 +21,10 @@ set edits {
   {![idle_gate $load]}
   {if {[[$inst getMaster] getName] ne $clock_gate_cell} continue}
   {if {![idle_gate $inst]} continue}
+  {repair_design -slew_margin 20 -cap_margin 20}
+  {unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports $scan_enable_port]}
 }
 foreach {old new} $edits {
   if {[string first $old $base_text] < 0} {
@@ -39,7 +43,8 @@ eval [string range $base_text 0 $trees_start-1]
 # register-bank gates
 # Each gate is cloned for every leaf's worth of its flops, up to eight within a leaf's reach, and placed at them.
 # A clone with more than four flops, or spread wider than a small leaf, drives them through one buffer, because
-# the gate's weak output would break the clock slew limit on its own.
+# the gate's weak output would break the clock slew limit on its own. The clones' test enables join the scan
+# enable nets, which the case analysis hides from repair, so the repair after the tree is run without it.
 set bank_leaf_flops 8
 set bank_leaf_reach 60.0
 set bank_direct_flops 4
