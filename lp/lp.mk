@@ -116,7 +116,8 @@ $(LP_FLOW)/9_1_eco.odb: $(LP_FLOW)/9_eco.odb $(LP_FLOW)/9_extract_slow.spef $(LP
 	@cat $(FLOW_BUILD)/reports/eco_round_summary.txt
 
 # power recovery on the routed database, judged on its own extraction
-$(LP_FLOW)/9_2_power.odb: $(LP_FLOW)/9_1_eco.odb flow/$(LP)/power_recovery.tcl $(BASE_SCRIPTS)/eco.tcl $(LP_SETUP) $(SDC)
+$(LP_FLOW)/9_2_power.odb: $(LP_FLOW)/9_1_eco.odb flow/$(LP)/power_recovery.tcl flow/$(LP)/power_check.tcl \
+  $(BASE_SCRIPTS)/eco.tcl $(LP_SETUP) $(SDC)
 	$(call stage,9_2_power,$(OPENROAD) flow/$(LP)/power_recovery.tcl)
 	@cat $(FLOW_BUILD)/reports/power_recovery.txt
 
