@@ -212,6 +212,11 @@ lp-own-checks: $(LP_LAYOUT).odb $(LP_LAYOUT).v $(LP_ALL_VIEWS)
 	  $(LP_SIGNOFF_REPORT)/report.json) --work $(LP_FLOW)/decap_report --out $(LP_FLOW)/reports/decap_report.txt
 	$(PYTHON) scripts/revision_margin.py --odb $(LP_LAYOUT).odb --parasitics $(LP_SIGNOFF_REPORT)/parasitics \
 	  --work $(LP_FLOW)/revision_margin --out $(LP_FLOW)/reports/revision_margin.txt
+	$(PYTHON) scripts/gate_margin.py --self-test
+	$(PYTHON) scripts/gate_margin.py --odb $(LP_LAYOUT).odb --spef $(LP_SIGNOFF_REPORT)/parasitics/slow_1p08V_125C.spef \
+	  $(LP_SIGNOFF_REPORT)/parasitics/fast_1p32V_m40C.spef --work $(LP_FLOW)/gate_margin --out $(LP_FLOW)/reports/gate_margin.txt
+	$(PYTHON) scripts/power_groups.py --instances $(LP_SIGNOFF_REPORT)/power/instances.tsv --netlist $(LP_LAYOUT).v \
+	  --title "tusk_eq_lp" --out $(LP_FLOW)/reports/power_groups.txt
 
 lp-signoff: lp-signoff-run
 	$(MAKE) lp-own-checks lp-lef-compare lp-view-check

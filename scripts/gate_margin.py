@@ -141,7 +141,7 @@ def main():
     if arguments.out:
         Path(arguments.out).write_text(text)
     sys.stdout.write(text)
-    return 0
+    return 1 if short else 0
 
 
 if __name__ == "__main__":
