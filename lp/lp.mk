@@ -105,14 +105,14 @@ $(LP_FLOW)/9_eco.odb: $(LP_FLOW)/7_route.odb $(LP_FLOW)/8_extract_slow.spef $(LP
 	$(call stage,9_eco,$(OPENROAD) $(BASE_SCRIPTS)/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_summary.txt
 
-# release 1.3's second ECO round, on the first round's database with its own extraction
+# release 1.3's second ECO round without pin swaps, on the first round's database with its own extraction
 $(LP_FLOW)/9_extract_slow.spef $(LP_FLOW)/9_extract_fast.spef &: $(LP_FLOW)/9_eco.odb \
   flow/tusk_eq_compact/extract_eco.tcl $(LP_SETUP)
 	$(call stage,9_extract,$(OPENROAD) flow/tusk_eq_compact/extract_eco.tcl)
 
 $(LP_FLOW)/9_1_eco.odb: $(LP_FLOW)/9_eco.odb $(LP_FLOW)/9_extract_slow.spef $(LP_FLOW)/9_extract_fast.spef \
-  flow/tusk_eq_compact/eco_round.tcl $(BASE_SCRIPTS)/eco.tcl $(LP_SETUP) $(SDC)
-	$(call stage,9_1_eco,$(OPENROAD) flow/tusk_eq_compact/eco_round.tcl)
+  flow/$(LP)/eco_round.tcl flow/tusk_eq_compact/eco_round.tcl $(BASE_SCRIPTS)/eco.tcl $(LP_SETUP) $(SDC)
+	$(call stage,9_1_eco,$(OPENROAD) flow/$(LP)/eco_round.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_round_summary.txt
 
 # power recovery on the routed database, judged on its own extraction
