@@ -291,3 +291,59 @@ command's help, looking for cases where the derivative and the released levels, 
        interface and integration notes. The die is held between 1,400,000 and 1,450,000 um2 at a 4:1 aspect,
        and the derivative's settings fix the derived outline.
      - The derivative's sign-off goals, the floorplan check, the interface document.
+
+Release 1.4
+-----------
+
+The plan for release 1.4 (the low-power level ``tusk_eq_lp``) has five faults against the released clock stage,
+the abstract and the routed database, each with its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Gates were to be chosen from their enable slack at placement, with ideal clocks. A gate on a trunk tap
+       sees the clock about 1.7 ns ahead of its flops, so a group enabled from ``tap_ready`` reads about
+       +1.4 ns at placement and about -0.2 ns after the tree.
+     - high
+     - Bank gates are leaf loads of the local trees, so they see the clock with their flops' tree. Groups
+       enabled from an input port through logic are never gated. The enable margin of every bank gate is read
+       after the tree on both revisions of the cell Liberty (``scripts/gate_margin.py``). The groups left out are
+       ``flow/tusk_eq_lp/ungated.txt`` and the synthesis' own rules.
+     - The clock-gate kind of the level's kit-revision margin, sign-off ``slack``, the gate margin report.
+   * - P-2
+     - The released clock stage pads each gated tree at its root, so a small bank gate on a tap would need about
+       12 pads, gating would pay only at low enable rates, and the pads would not fit the area.
+     - high
+     - Bank gates hang at the leaves with at most one buffer and no pads. Root pads stay for the six idle gates.
+       A group is gated only where its flops' clock-pin energy on the blocked cycles of the workload exceeds its
+       gate's and buffer's (``scripts/gating_rule.py``). The level has its own density and utilization limit.
+     - The level's power by group in the record, ``make lp-gating-rule``, the floorplan check's utilization,
+       the clock report.
+   * - P-3
+     - A check that fails on any difference between the level's LEF and release 1.1's fails on every run, since
+       the per-pin antenna areas follow the routing.
+     - high
+     - ``scripts/lef_compare.py`` compares size, class, each pin by name with direction, use, layers and
+       rectangles in any order, and the obstructions, and leaves the antenna statements out. The integration
+       notes say that the chip reads the level's own antenna areas.
+     - ``make lp-lef-compare`` (self-test with a moved pin) in the level's chain of ``make signoff``.
+   * - P-4
+     - A gate in the ``clk_fabric`` domain would be padded to ``clk_core``'s arrival and break the fabric
+       domain's port skew and hold.
+     - high
+     - Only ``clk_core`` groups are gated; the synthesis leaves every ``clk_fabric`` group out by its clock.
+     - The level's ``clocks`` and ``slack`` checks, the clock report, ``scripts/clock_gating.py --self-test``.
+   * - P-5
+     - Downsizing on the routed database raises antenna ratios, slews and loads, and sign-off's antenna check
+       has no waiver.
+     - medium
+     - The power-recovery stage runs the antenna, slew, capacitance and fast-corner hold checks on both
+       revisions of the cell Liberty on its own result and takes back each resize that breaks one.
+     - The stage's report, sign-off ``antenna`` and ``electrical``.

@@ -583,6 +583,36 @@ nearest-spare script lists scan flops separately for each clock. The derivative'
 
 .. include:: integration_spares_compact.rst
 
+Low-power level
+---------------
+
+Release 1.4 adds a fourth layout of release 1.2's function, ``tusk_eq_lp``, which draws less power and drops into
+release 1.1's slot: the same outline (2646.24 by 661.50 um), the same pins on the same rectangles and layers, the
+same obstructions and the same TopMetal1 supply straps. ``scripts/lef_compare.py`` holds its abstract to
+``views/tusk_eq.lef`` in everything but the per-pin antenna areas (``make lp-lef-compare``). The antenna areas
+follow the routing inside the block, so the chip must read them from the level's own LEF in ``lp/views``.
+Function, registers, port budgets, clocks, resets, test ports and ID (0x5445_5132) are release 1.2's, so the
+chip's own ID register must tell the layouts apart, as for the compact derivative.
+
+The level's views are in ``lp/views/`` with the same file names as release 1.1's, and the rest in
+``build/lp/final`` and ``build/lp/views``, built by ``make lp`` and compared with the committed ones at every whole
+sign-off run of ``signoff/tusk_eq_lp.toml``. ``make lp-view-check`` reads them back at the port budgets as for
+``tusk_eq``. The static drop analysis uses release 1.1's feed points (``signoff/tusk_eq.power.toml``), since the
+grid is the same.
+
+In the record run of the development build the level draws 28.14 mW on the workload (release 1.2: 38.85 mW),
+drops 0.051% on VDD, has +0.252 ns setup and +0.044 ns hold in sign-off, and keeps +0.112 ns setup and +0.023 ns
+hold for every kind of path with the kit's cell Liberty on sign-off's parasitics. Decap cells cover 81.8% of its
+free core area and hold about 1.39 nF. Its ``clk_core`` tree has 3.410 ns mean insertion and 0.753 ns skew at the
+slow corner, because the flops behind a bank gate arrive one gate and one buffer after the leaves; a top that
+balances its own clock against the block must allow for the views' latency as for ``tusk_eq`` (run record Release
+1.4). Release 1.4 is not declared yet.
+
+The pins are those of the table for ``tusk_eq`` above, on the same rectangles. The level's spare clusters hold a
+spare clock gate each, in front of the cluster's two scan flip-flops (specification, Release 1.4 low-power level):
+
+.. include:: integration_spares_lp.rst
+
 Known misses
 ------------
 

@@ -1188,6 +1188,217 @@ area (its rows less the macros and every cell other than a decap or fill cell) i
 cycle of the workload (191 pF at sign-off's 38.58 mW). The share is lower than release 1.1's 80.4% because
 the rows along the macro pin edges and the reserve lines take the same sites out of a free area half as large.
 
+Release 1.4 low-power level
+---------------------------
+
+Release 1.4 lays release 1.2's function out again as a fourth level, ``tusk_eq_lp``, on release 1.1's outline,
+pins and power grid, so that its abstract drops into release 1.1's slot. The power comes out of the
+implementation alone: the level's own synthesis gates the clocks of register banks that load through an enable,
+its clock stage hangs those gates at the leaves of the tree, and a power-recovery stage downsizes cells with slack
+to spare on the routed database. The RTL, testbench, function and ID (0x5445_5132) are release 1.2's, and the
+level signs off with release 1.2's design file and testbench. The released levels ``tusk_eq``, ``tusk_eq_eco``
+and ``tusk_eq_compact`` are built and signed off unchanged in the same checkout.
+
+The level's settings are in ``flow/tusk_eq_lp/setup.tcl``, which reads release 1.1's settings and adds the
+gating rules, the spare clock gate, the pin source and the placement density and utilization limit. Its make
+rules (``lp/lp.mk``) run release 1.1's stage scripts with scripts of its own where a stage changes: synthesis,
+floorplan (pins), clock tree, power recovery and finishing. The second ECO round is release 1.3's. Every rule
+sets its own build, final, views and sign-off folders under ``build/lp``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout draws 38.850 mW on the sign-off workload at the typical corner (sign-off of release 1.1 in
+the clean-checkout run of d59ef37). ``scripts/power_groups.py`` sorts sign-off's power by instance into groups,
+and the flops by unit and by how they load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - mW
+   * - clock network (trunk, taps, trees, pads, idle gates)
+     -
+     - 11.642
+   * - engine flops that load through an enable
+     - 1,347
+     - 6.958
+   * - multiplier pipeline flops
+     - 533
+     - 4.725
+   * - divider flops that load through an enable
+     - 357
+     - 1.976
+   * - divider remainder and step flops
+     - 126
+     - 1.084
+   * - sequencer, coefficient store, crossing and slave flops that load through an enable
+     - 238
+     - 0.984
+   * - spare flip-flops on ``clk_core`` leaves
+     - 100
+     - 0.477
+   * - tap converter and capture buffer flops behind their idle gates
+     - 1,400
+     - 0.274
+   * - other flops
+     - 715
+     - 0.995
+   * - combinational logic
+     -
+     - 7.837
+   * - macros
+     -
+     - 1.897
+
+Of the 4,716 flops, 3,342 load through an enable. Synthesis builds each as a flop whose D input is a multiplexer
+between its next value and its own output, so its clock pin toggles on every cycle of its clock. A flop's clock
+pin costs 0.0253 pJ a cycle (``sg13g2_sdfrbpq_1`` at the typical corner, 0.1 ns clock slew, internal power with D
+equal to Q plus the pin's capacitance), which at 140 MHz is 3.5 uW whether the flop loads or not.
+
+Register-bank clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level's synthesis (``flow/tusk_eq_lp/synth.tcl``) is release 1.1's script with a gating step ahead of the flop
+mapping. ``scripts/clock_gating.py`` groups the enable flops by clock and enable, and yosys' ``clockgate`` turns
+each chosen group into one ``sg13g2_slgcp_1`` gate and enable-less flops. The gate's test enable (SCE) is
+``scan_en``, so the shift mode clocks every flop and the eight chains are release 1.1's. Each gate is named
+``clock_gate_`` and its first register. The six idle gates of the RTL stay, and the new gates sit below them, up
+to three levels deep in the engine (engine, divider, bank). Sign-off's ``rtl`` and ``equiv`` prove the gates as
+enables.
+
+A group is gated only where it pays on the workload. A gate's clock pin costs 0.0217 pJ on every cycle of its own
+clock, and its output and the buffer after it cost 0.0147 and 0.0232 pJ per eight flops on every cycle that the
+gate passes. A group of n flops whose gate blocks a share b of the core cycles saves n x 0.0253 pJ x b per cycle,
+and it is gated when that exceeds the gate's and the buffer's cost. ``scripts/enable_rates.py`` takes the shares
+from a simulation of the workload on the gated generic netlist (268,756 core cycles, the testbench's own checks
+passing), and ``scripts/gating_rule.py`` applies the rule and writes the lines of the groups that do not pay.
+``make lp-gating-rule`` writes them again from a synthesis without those lines and fails if they differ from the
+committed ones. The engine's bank gates pass 12.2% of the core cycles and its idle gate 97.6%, so every engine
+bank pays many times over. The tap converter's idle gate passes only 2.2% of the cycles, so its banks save little,
+and four of them do not pay. Each divider's step register loads on 97.5% of the cycles.
+
+The groups left out are the committed file ``flow/tusk_eq_lp/ungated.txt`` (by register name, with a reason)
+and two rules of the synthesis itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups left out
+     - Groups
+     - Flops
+     - Reason
+   * - ``clk_fabric`` registers
+     - 11
+     - 74
+     - Only ``clk_core`` is gated, because a gate in the fabric domain would be padded to the core clock's arrival
+   * - enabled from ``cap_valid`` through logic
+     - 3
+     - 134
+     - the capture entries and the accept flag; an input port's budget leaves no margin at a gate
+   * - enabled from ``tap_ready`` through logic
+     - 6
+     - 137
+     - the tap converter's output buffer, count and state, for the same reason
+   * - the crossing's ``clk_core`` registers (``u_cdc``)
+     - 3
+     - 30
+     - the held status word, the command word taken from the held command, and the status request stay as the
+       crossings check reads them
+   * - groups that do not pay
+     - 8
+     - 25
+     - the three divider step registers, the coefficient store's pending flag and four tap converter registers
+
+The synchronizers and the reset synchronizer load on every cycle and are no enable group. Of the 124 enable
+groups, 93 with 2,935 flops are gated.
+
+No group is left out for its enable margin. That margin is judged with propagated clocks after the tree, on both
+revisions of the cell Liberty: ``scripts/gate_margin.py`` reads the setup and hold slack at every bank gate's
+enable in the functional mode at the slow and fast corners, and takes the worst clone of each group. On the record layout the thinnest group, a tap converter
+filter bank, keeps +0.131 ns setup on the kit's cells at the slow corner, and no group is under the 0.12 ns of
+the timing ECO's margin.
+
+Clock tree with leaf gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock stage (``flow/tusk_eq_lp/clock.tcl``) is release 1.1's with three changes. The six idle gates keep
+their trunk taps, their own trees and their root pads. A bank gate is not treated that way: it is a load of the
+local or gated tree that covers its flops, so the tree builder balances the gate's clock pin with the registers
+of that tree and the gate needs no pad. Its enable then has almost the whole cycle, less the gate's setup, where
+a gate on a trunk tap would see the clock about 1.7 ns ahead of its flops.
+
+Before the tree is built, each gate's flops are split into leaves of at most eight flops within 60 um (a flop
+and its nearest flops, taken from the west), and every leaf but the first gets a clone of the gate on the same
+clock, enable and test enable. A clone is placed at the centre of its flops. It drives them through one
+``sg13g2_buf_2`` when it has more than four flops or they spread over more than 30 um, and drives them directly
+otherwise, because ``sg13g2_slgcp_1`` has the drive of a single-strength cell and the clock slew at a register
+may not exceed 150 ps at the typical corner. The placer spreads a bank's flops after their data logic, so the
+93 gates become 822 gates in all (729 clones), with 529 buffers behind them. A clone's clock pin costs 3 uW
+while its parent clock runs, and a clone with a single flop about breaks even in the engine. The flops behind a
+bank gate arrive one gate and at most one buffer after the leaf registers of their tree. Timing repair sees that
+offset, and no pad is added for it.
+
+The clones' test enables join the scan enable nets, which the functional constraints hold by case analysis, so
+the clock stage runs its design repair after the tree with the case analysis lifted, as the scan stage does.
+
+Floorplan, pins and grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, macro positions, strap pitches and decap rule are release 1.1's. The level's floorplan script
+(``flow/tusk_eq_lp/floorplan.tcl``) runs release 1.1's and places every pin on its rectangle of the committed
+``views/tusk_eq.lef`` instead of leaving the positions to the pin placer. ``scripts/lef_compare.py`` compares the
+level's abstract with that file: size, class, each pin by name with its direction, use, layers and rectangles in
+any order, and the obstructions. The per-pin antenna areas are left out, because they follow the routing inside
+the block. The self-test of the comparison includes a copy of the reference with one pin moved by 0.01 um, which
+must fail.
+
+The level's final cells fill 0.53 of the rows (682,263 of 1,292,504 um2 in a trial layout, 691,807 um2 in release
+1.1's), so global placement packs to release 1.1's density of 0.60. On the floorplan check's measure (cells and
+macros over the core) those cells give 0.61, and the limit is 0.63. The static drop analysis reads release 1.1's
+feed points, since the grid is the same.
+
+Spare cells and spare clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid is release 1.1's, 50 clusters. Each cluster holds release 1.3's kinds with scan flip-flops
+(``sg13g2_sdfrbpq_1``) and one spare clock gate (``sg13g2_slgcp_1``), 19 spares in all. The 950 spares are 2.7%
+of the level's other 34,896 logic and clock cells (ties, diodes, decap and fill aside), more than release 1.1's
+2.3% because the netlist is smaller and each cluster holds one cell more. The gate's clock comes from
+the nearest leaf with room, of ``clk_fabric`` in the west zone and of ``clk_core`` elsewhere, its enable (GATE) is
+on a tie-low cell of its own, its test enable (SCE) is on the nearest scan enable net with room, and its output
+clocks the cluster's two flip-flops. The flip-flops therefore draw no clock power in the functional mode and are
+clocked in the shift mode, which sign-off needs to count them as clocked. The tie cell planned for SCE is left
+free, alone on its net. The floorplan check counts the spare flip-flops by the clock port behind their
+gate, and the clock report counts them as held off in the functional mode and fails one that is clocked there.
+
+A metal-only change that needs a register makes it from a spare flip-flop of a cluster near the logic, and
+enables the cluster's gate:
+
+1. D takes the register's next state, and RESET_B moves from its tie cell to a reset net of the register's clock
+   domain with room under the fanout limit.
+2. The gate's GATE moves from its tie cell to the register's enable or, for a register that loads on every
+   cycle, to the output of a spare inverter of the cluster whose input stays on its tie cell.
+3. The flip-flop joins a scan chain as in the compact derivative (SCE to the chain's scan enable net, SCD from its
+   last flop, Q to its ``scan_out`` buffer, one more line in the chain list); otherwise its SCE and SCD stay on
+   their tie cells and the register is left out of scan, which full scan does not allow for a lasting change.
+
+The second flip-flop of the cluster stays behind the same gate, so its gate follows the first register's enable.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After the second timing ECO round, ``flow/tusk_eq_lp/power_recovery.tcl`` downsizes cells on paths with slack
+to spare on the routed database, highest power first and to the smallest size that keeps +0.12 ns setup and
++0.03 ns hold with the kit's cells at the cell, at the drivers of its inputs and at its loads. Clock-network
+cells, clock gates, flops, spares, ties, decaps and fill, dont-touch cells, drivers of macro inputs, cells on
+nets of more than 30 fF of wire and cells near paths within 0.03 ns of their bar are left alone. The resizes are
+routed as release 1.1's ECO routes its changes. The stage then extracts its own result and runs the antenna,
+slew and load checks and both modes at the slow and fast corners on both revisions of the cell Liberty; it takes
+back each resize that is a receiver on a net over the antenna rule, drives a slew or load violation, or sits on a
+path under its bar, and routes again, for at most four rounds. It fails if any violation remains.
+
 Verification
 ------------
 

@@ -278,3 +278,33 @@ figure that the stage does not produce.
      - 0
      - 0.743
      - Release 1.3
+   * - Release 1.4 level, trial layout
+     - uncommitted
+     - every candidate group gated, leaves by halving (902 clones); whole sign-off failed electrical (scan enable slew at the clones), rebuilt, record
+     - +0.189
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.606
+     - Release 1.4
+   * - Release 1.4 level, first record
+     - 4080262
+     - whole flow and sign-off with --record (PASS, 28.14 mW); kit-revision margin -0.167 ns (register kind)
+     - +0.039
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 0.603
+     - Release 1.4
+   * - Release 1.4 level, sizing-only second ECO round and record
+     - bd1e6e4, a743cef
+     - second ECO round without pin swaps, power recovery, sign-off with --record (PASS, 28.14 mW), own checks (all pass)
+     - +0.252
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 0.603
+     - Release 1.4

@@ -6,7 +6,8 @@ decision-feedback and near-end crosstalk taps with a least-squares lattice in a-
 pair, then writes the taps to the filter bank. It is one flat IHP SG13G2 block, `tusk_eq`, at 140 MHz, with one
 lattice engine and five SRAM macros, decap cells over 80% of its free core area and 50 clusters of spare cells
 for metal-only changes. Release 1.3 adds a second layout of the same function, `tusk_eq_compact`, on a 4:1
-outline 17% smaller (2404 x 601 um), with its own views in `compact/views`.
+outline 17% smaller (2404 x 601 um), with its own views in `compact/views`. Release 1.4, in development, adds a third layout,
+`tusk_eq_lp`, on release 1.1's outline and pins, with register-bank clock gates, for 28.1 mW against 38.9 mW.
 
 ![Routed tusk_eq](doc/images/tusk_eq_layout.png)
 
@@ -19,6 +20,21 @@ Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
 
 The routed compact derivative of release 1.3 (2404 x 601 um), drawn by `make compact-picture` from the record
 run's GDS: the same floorplan scheme on a band 60 um shorter.
+
+![Routed tusk_eq_lp](doc/images/tusk_eq_lp_layout.png)
+
+The routed low-power level of release 1.4 (2646 x 662 um), drawn by `make lp-picture` from the record run's GDS
+in the development build: release 1.1's floorplan with a less crowded band.
+
+**Release 1.4 is in development, not declared.** It adds a fourth layout, the low-power level `tusk_eq_lp`:
+release 1.2's function on release 1.1's outline, pins and grid (its abstract equals `views/tusk_eq.lef` apart
+from the antenna areas, `make lp-lef-compare`), with 93 register-bank clock gates from its own synthesis (822
+with their clones at the leaves of the clock tree), spare clock gates in front of the spare flip-flops and a
+power-recovery stage. In the development build the record run of the flow of bd1e6e4 (csv committed as a743cef)
+ended `SIGNOFF PASS tusk_eq_lp: 30 passed; not applicable: frozen, levels, faults, record` at 28.14 mW on the
+workload (release 1.2: 38.85 mW, locked goal at most 33.0 mW), and the level's own checks all passed (loop slack, floorplan, clock report, four-state, scan shift, constraint check in both modes, decap report, kit-revision margin, bank-gate enable margin, LEF comparison, view check) (run
+record Release 1.4). The clean-checkout `make signoff` of all four configurations and the level's `--release`
+run have not been made, so nothing of release 1.4 is signed off yet.
 
 **Release 1.3 is commit d59ef37, signed off.** It adds the compact derivative `tusk_eq_compact`: release 1.2's
 function on a 2404.32 x 601.02 um outline (65% starting utilization), with its own floorplan, grid, clock tree,
@@ -54,26 +70,27 @@ Figures come from the release runs of each release (records in `runs/`, table in
 release 1.1 figures are from the record run of a8c48b9 and the release runs of e680d45 on the same layout, and
 the release 1.2 figures from the clean-checkout `make signoff` of 5d7d9b3 (run record Release 1.2), and the
 release 1.3 figures from the derivative's record run, which the clean-checkout `make signoff` of d59ef37
-repeated (run record Release 1.3).
+repeated (run record Release 1.3), and the release 1.4 figures from the level's record run in the development
+build (run record Release 1.4).
 
-| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Run |
-|---|---|---|---|---|---|---|
-| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | sign-off |
-| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | sign-off |
-| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | +0.075 ns, +0.041 ns (same paths) | +0.091 ns, +0.038 ns | `make revision-margin` in `make signoff` |
-| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | +0.390 ns slow, +4.416 ns fast | +0.212 ns slow, +4.306 ns fast | `scripts/loop_slack.py` in `make signoff` |
-| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | unchanged (80.4%) | 74.8% (227,348 of 303,760 um2), 0.62 nF, 3.25 times | `make decap-report` in `make signoff` |
-| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | 7 used (cluster 27), 893 free | 774 spares in 43 clusters (2.0%); spare flip-flops are scan flops, 8 on `clk_fabric` in the west zone | floorplan check in `make signoff` |
-| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | bench run `workload` |
-| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | 42,734 synthesised cells of the patched RTL; layout cells unchanged | release 1.2's netlist, 46,996 placed cells | sign-off |
-| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | unchanged | 1.3: 4:1 from 65% starting utilization: 2404.32 x 601.02 um, start 0.6479, 0.7432 placed | sign-off goals, floorplan check |
-| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | 0.057% | 0.062% (0.74 mV on VDD, 0.050% on VSS), 158 own feed points | sign-off |
-| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | 38.9 mW | 38.6 mW | sign-off |
-| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | 0 markers, passed | 0 markers, passed | sign-off |
-| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 | release 1.1's pins by edge in release 1.1's order, held by the floorplan check | CI, `make signoff` |
-| Narrow reads, ID | 1.2: byte and even halfword reads answered like word reads, ID 0x5445_5132, nothing else changed | | | bench passes with run `access_sizes` (every size and offset at every register); mutants 26/30 and 19/20 | release 1.2's function and ID (ID[7:0] is the function revision) | sign-off `bench`, `mutants`, `equiv`, `rtl` |
-| Metal-only change | 1.2: no cell added, removed, resized or moved; base layers, pins, outline, ports, clock tree, TopVia1 and TopMetal1 kept; only the patch's nets rerouted | | | 0, 0, 0, 0 cells; 32 nets rerouted of 32; 9 masks changed | | sign-off `frozen`, `goals`; `make eco` wiring and mask checks |
-| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | committed in `eco/views`, equal to the rebuilt ones, view check passes | committed in `compact/views`, equal to the rebuilt ones, view check passes | sign-off `rebuilt`, view check |
+| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (development, flow of bd1e6e4) | Run |
+|---|---|---|---|---|---|---|---|
+| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | +0.252 ns | sign-off |
+| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | +0.044 ns (1.4: at least +0.03 ns, locked goal) | sign-off |
+| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | +0.075 ns, +0.041 ns (same paths) | +0.091 ns, +0.038 ns | +0.112 ns, +0.023 ns (bank gates' enables +0.131 ns) | `make revision-margin` in `make signoff` |
+| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | +0.390 ns slow, +4.416 ns fast | +0.212 ns slow, +4.306 ns fast | +0.424 ns slow, +4.382 ns fast | `scripts/loop_slack.py` in `make signoff` |
+| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | unchanged (80.4%) | 74.8% (227,348 of 303,760 um2), 0.62 nF, 3.25 times | 81.8% (503,674 of 615,887 um2), 1.39 nF, 10.0 times | `make decap-report` in `make signoff` |
+| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | 7 used (cluster 27), 893 free | 774 spares in 43 clusters (2.0%); spare flip-flops are scan flops, 8 on `clk_fabric` in the west zone | 950 spares in 50 clusters (2.7%); each cluster's two scan flip-flops behind a spare clock gate whose enable is tied low, 8 on `clk_fabric` | floorplan check in `make signoff` |
+| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | bench run `workload` |
+| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | 42,734 synthesised cells of the patched RTL; layout cells unchanged | release 1.2's netlist, 46,996 placed cells | release 1.2's function through the level's own synthesis: 35,765 cells (27,848 without buffers and ties), 93 bank gates; 43,413 placed cells | sign-off |
+| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | unchanged | 1.3: 4:1 from 65% starting utilization: 2404.32 x 601.02 um, start 0.6479, 0.7432 placed | release 1.1's: 2646.24 x 661.50 um, start 0.5067, 0.603 placed | sign-off goals, floorplan check |
+| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | 0.057% | 0.062% (0.74 mV on VDD, 0.050% on VSS), 158 own feed points | 0.051% (0.61 mV on VDD), release 1.1's feed points | sign-off |
+| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | 38.9 mW | 38.6 mW | 28.1 mW (1.4: at most 33.0 mW, locked goal) | sign-off |
+| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off |
+| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 | release 1.1's pins by edge in release 1.1's order, held by the floorplan check | release 1.1's pins on their rectangles; the LEF equals release 1.1's apart from antenna areas (`make lp-lef-compare`) | CI, `make signoff` |
+| Narrow reads, ID | 1.2: byte and even halfword reads answered like word reads, ID 0x5445_5132, nothing else changed | | | bench passes with run `access_sizes` (every size and offset at every register); mutants 26/30 and 19/20 | release 1.2's function and ID (ID[7:0] is the function revision) | release 1.2's function and ID | sign-off `bench`, `mutants`, `equiv`, `rtl` |
+| Metal-only change | 1.2: no cell added, removed, resized or moved; base layers, pins, outline, ports, clock tree, TopVia1 and TopMetal1 kept; only the patch's nets rerouted | | | 0, 0, 0, 0 cells; 32 nets rerouted of 32; 9 masks changed | | | sign-off `frozen`, `goals`; `make eco` wiring and mask checks |
+| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | committed in `eco/views`, equal to the rebuilt ones, view check passes | committed in `compact/views`, equal to the rebuilt ones, view check passes | committed in `lp/views`, equal to the rebuilt ones, view check passes | sign-off `rebuilt`, view check |
 
 ## Closed and open
 
@@ -89,6 +106,17 @@ targets, constraint check with the spares in, clock skew 0.333 ns slow over all 
 scan shift through all 8 chains, decap coverage, kit-revision margin, view check).
 
 Open (each in `signoff/pending` with its figure, or below):
+
+- Release 1.4 is not declared: the clean-checkout `make signoff` of the four configurations (three pinned chains,
+  expected 3 to 3.5 h) and `signoff run signoff/tusk_eq_lp.toml --release` have not been run; the level's figures
+  are from its record run in the development build.
+- The level's `clk_core` skew is 0.753 ns at the slow corner over 4,637 sinks (release 1.2: 0.333 ns) and its
+  mean insertion 3.410 ns (2.923 ns), because the flops behind a bank gate arrive one gate and one buffer after
+  their tree's leaves and the idle-gate trees are padded to a later target; no bar applies. Its spares are 2.7%
+  of the logic and clock cells, above the plan's "about 2%", with release 1.1's 50-cluster grid.
+- The bank gates have 729 clones (822 gates), against the plan's 300 to 385, because the placer spreads a bank's
+  flops; a one-flop clone about breaks even in the engine. The kit-revision hold margin is +0.023 ns against
+  +0.02 ns.
 
 - The taps are not the joint least-squares solution of a pair's five input sequences. The cascaded sections
   miss it by up to 14 to 21 standard errors of the window, and the later sections' taps come out shrunk. Three
@@ -116,20 +144,23 @@ Verilator, Icarus Verilog, KLayout, ngspice (decap capacitance), Python 3 with n
 of this repository.
 
 The test command is `bash .ci/run`. It installs the Python packages and runs `make ci`: the model tests, a check
-that the committed vectors are the model's, the unit tests, the flow scripts' self-tests, `signoff` on the
-bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make eco-bench`, with the
-patches applied), release 1.1's flow and the derivative's through global placement side by side, each with its
-constraint, macro and supply checks and the floorplan, scan and spare-reservation check, and `signoff --early`
-on both placed databases. On f264f74 it took 33 minutes (1,955 s) on the development machine with an empty
-`HOME`, beside the release 1.3 `make signoff` run, and on 2e236a0 29 minutes beside a sign-off run; most of it
-is the bench, coverage and mutant builds.
+that the committed vectors are the model's, the unit tests, the flow scripts' self-tests (the gating plan, the
+enable-rate simulation and the gating rule, the LEF comparison, the gate margin and power-group reports among
+them), `signoff` on the bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make
+eco-bench`, with the patches applied), release 1.1's flow, the derivative's and the low-power level's (with its
+own synthesis) through global placement side by side, each with its constraint, macro and supply checks and the
+floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On ddffa07 it
+took 31 minutes (1,854 s) on the development machine with an empty `HOME`, beside the level's record run; most
+of it is the bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|---|
 | `make finish`, `make views` | the flow to the final database, netlist and GDS in `build/flow/final`; the abstract LEF, Liberty of both modes and corners, SPEF of both corners, netlist and hand-off SDC in `build/flow/views` |
 | `make views-update` | copies the built LEF, Liberty and SDC into `views/` and writes the pin and spare tables of the integration notes |
 | `make view-check` | reads the views back into a wrapper at the port budgets and compares the port slacks with the block's, at both corners |
-| `make signoff` | release 1.1: the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan and spares, clock skew and insertion, four-state, scan shift, constraint check with the spares in, decap report, kit-revision margin); then release 1.2's change, its sign-off configuration and the same own checks on its layout with the rewiring self-test and the view check; beside that chain (on CPUs 0 to 7) the derivative's chain (CPUs 8 to 14); at the end release 1.1's rebuilt GDS against its fingerprint; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.1: the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan and spares, clock skew and insertion, four-state, scan shift, constraint check with the spares in, decap report, kit-revision margin) and the view check; then release 1.2's change, its sign-off configuration and the same own checks on its layout with the rewiring self-test and the view check; beside that chain (on CPUs 0 to 5) the derivative's chain (CPUs 6 to 10) and the low-power level's (CPUs 11 to 14); at the end release 1.1's rebuilt GDS against its fingerprint; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make lp`, `make lp-signoff` | the low-power level's synthesis and flow to its final database, GDS and views in `build/lp`; its whole sign-off configuration, then the own checks on its layout (with the bank gates' enable margin and the power by group), the LEF comparison with release 1.1's abstract and the view check (part of `make signoff`) |
+| `make lp-views-update`, `make lp-gating-rule`, `make lp-lef-compare` | copies the level's views into `lp/views` and writes its spare table; writes the gating rule's lines of `flow/tusk_eq_lp/ungated.txt` again from the workload's enable rates and fails if they differ; compares the level's LEF with `views/tusk_eq.lef` |
 | `make compact`, `make compact-signoff` | the derivative's flow to its final database, GDS and views in `build/compact`; its whole sign-off configuration, then the own checks on its layout, the chain-7 join test and the view check (part of `make signoff`) |
 | `make compact-views-update`, `make compact-power-sources` | copies the derivative's views into `compact/views` and writes its pin and spare tables; writes its feed points from its own grid |
 | `make eco`, `make eco-views` | release 1.2 on release 1.1's final database: base fingerprint check, rewiring, routing of the patch's nets alone, splice, wiring and mask checks, in `build/eco` |
@@ -147,13 +178,14 @@ is the bench, coverage and mutant builds.
 |---|---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `views/` | hand-off LEF, Liberty and SDC of release 1.1, generated by `make views-update` |
+| `lp/` | release 1.4: the low-power level's make rules and its hand-off views (`lp/views`, generated by `make lp-views-update`); its settings, synthesis wrapper, list of ungated groups and stage scripts are in `flow/tusk_eq_lp` |
 | `compact/` | release 1.3: the derivative's make rules and its hand-off views (`compact/views`, generated by `make compact-views-update`); its settings and stage scripts are in `flow/tusk_eq_compact` |
 | `eco/` | release 1.2: RTL and testbench patches, design file, spare patch, ECO stage scripts, base fingerprint, and the hand-off views (`eco/views`, generated by `make eco-views-update`) |
 | `model/` | reference model, slot table, their tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit tests, vectors and own test inputs (`tests/cases`) |
 | `constraints/` | SDC for the functional and the scan shift mode |
-| `flow/` | the Tcl flow library, release 1.1's stage scripts and settings (`flow/tusk_eq`) and the derivative's (`flow/tusk_eq_compact`) |
-| `scripts/` | the project's own checks and reports (`worst_paths.tcl`: the worst path of each kind per mode and corner; `revision_margin.py`: the same with the kit's cell Liberty against the bars; `decap_report.py`, `spare_cells.py`) |
+| `flow/` | the Tcl flow library, release 1.1's stage scripts and settings (`flow/tusk_eq`), the derivative's (`flow/tusk_eq_compact`) and the low-power level's (`flow/tusk_eq_lp`) |
+| `scripts/` | the project's own checks and reports (`worst_paths.tcl`: the worst path of each kind per mode and corner; `revision_margin.py`: the same with the kit's cell Liberty against the bars; `decap_report.py`, `spare_cells.py`; the low-power level's `clock_gating.py`, `enable_rates.py`, `gating_rule.py`, `gate_margin.py`, `power_groups.py`, `lef_compare.py`) |
 | `signoff/` | sign-off configuration, signed-off limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
