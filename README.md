@@ -150,7 +150,7 @@ them), `signoff` on the bench, coverage and mutants, `signoff` on the change's l
 eco-bench`, with the patches applied), release 1.1's flow, the derivative's and the low-power level's (with its
 own synthesis) through global placement side by side, each with its constraint, macro and supply checks and the
 floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On e30bf29 it
-took 27 minutes on the development machine with an empty `HOME` and nothing else running, and on ddffa07 31
+took 32 minutes (1,937 s) on the development machine with an empty `HOME`, and on ddffa07 31
 minutes (1,854 s) beside the level's record run; most of it is the bench, coverage and mutant builds.
 
 | Command | What it does |
