@@ -600,13 +600,14 @@ sign-off run of ``signoff/tusk_eq_lp.toml``. ``make lp-view-check`` reads them b
 ``tusk_eq``. The static drop analysis uses release 1.1's feed points (``signoff/tusk_eq.power.toml``), since the
 grid is the same.
 
-In the record run of the development build the level draws 28.14 mW on the workload (release 1.2: 38.85 mW),
+In the record run of the development build, whose DEF the clean-checkout release run of release 1.4 repeated
+byte for byte, the level draws 28.14 mW on the workload (release 1.2: 38.85 mW),
 drops 0.051% on VDD, has +0.252 ns setup and +0.044 ns hold in sign-off, and keeps +0.112 ns setup and +0.023 ns
 hold for every kind of path with the kit's cell Liberty on sign-off's parasitics. Decap cells cover 81.8% of its
 free core area and hold about 1.39 nF. Its ``clk_core`` tree has 3.410 ns mean insertion and 0.753 ns skew at the
 slow corner, because the flops behind a bank gate arrive one gate and one buffer after the leaves; a top that
 balances its own clock against the block must allow for the views' latency as for ``tusk_eq`` (run record Release
-1.4). Release 1.4 is not declared yet.
+1.4). Release 1.4 is commit 0accd9a.
 
 The pins are those of the table for ``tusk_eq`` above, on the same rectangles. The level's spare clusters hold a
 spare clock gate each, in front of the cluster's two scan flip-flops (specification, Release 1.4 low-power level):

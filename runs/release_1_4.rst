@@ -1,11 +1,11 @@
-Release 1.4 (development)
-=========================
+Release 1.4
+===========
 
 Release 1.4 lays release 1.2's function out again as ``tusk_eq_lp`` on release 1.1's outline, pins and grid, with
 register-bank clock gates from its own synthesis, bank gates at the leaves of the clock tree, spare clock gates
 and a power-recovery stage (specification, Release 1.4 low-power level). This record covers the development
-build. The clean-checkout ``make signoff`` of all four configurations and the level's ``--release`` run have not
-been made, so release 1.4 is not declared.
+build, where the record was taken, and the release runs of commit 0accd9a from a clean checkout (Release runs,
+below). Release 1.4 is commit 0accd9a.
 
 Synthesis
 ---------
@@ -162,12 +162,80 @@ lp-lef-compare lp-view-check`` on the same build, all passing::
 
 The level's layout picture is ``doc/images/tusk_eq_lp_layout.png``.
 
+By kind, in the functional mode, from ``scripts/revision_margin.py --compare`` on the SPEF of the clean-checkout
+``make signoff`` of 0accd9a (below), whose layout is byte-equal to the record run's (the kit's revision 0.1.4
+against sign-off's platform copy 0.1.3; the shift mode and the typical corner are in the report; release 1.2's
+column is its record's table, run record Release 1.2)::
+
+    mode  corner  check kind              kit platform   offset           release 1.2: kit platform
+    func  slow    setup register       +0.112   +0.297   -0.185  other path           +0.083   +0.330
+    func  slow    setup port budget    +0.125   +0.252   -0.127  other path           +0.075   +0.233
+    func  slow    setup clock gate     +0.131   +0.370   -0.239  same path            +1.332   +1.484
+    func  slow    setup divider        +0.198   +0.479   -0.281  same path            +0.493   +0.734
+    func  slow    setup divider loop   +0.424   +0.678   -0.254  same path            +0.390   +0.633
+    func  slow    setup macro read     +0.979   +0.988   -0.009  same path            +0.985   +1.008
+    func  slow    setup macro input    +1.130   +1.319   -0.189  same path            +1.475   +1.750
+    func  slow    setup crossing       +6.032   +6.046   -0.014  same path            +6.031   +6.045
+    func  fast    hold  register       +0.023   +0.049   -0.026  other path           +0.041   +0.070
+    func  fast    hold  divider        +0.032   +0.044   -0.012  same path            +0.066   +0.084
+    func  fast    hold  port budget    +0.043   +0.085   -0.042  same path            +0.062   +0.105
+    func  fast    hold  macro input    +0.080   +0.094   -0.014  other path           +0.052   +0.063
+    func  fast    hold  divider loop   +0.164   +0.170   -0.006  same path            +0.157   +0.165
+    func  fast    hold  clock gate     +0.191   +0.206   -0.015  same path            +0.616   +0.628
+    func  fast    hold  macro read     +1.636   +1.653   -0.017  same path            +1.672   +1.688
+
+The clock-gate kind now holds the 822 bank gates' enables, which come from the engine's and the tap converter's
+control registers within one cycle; on release 1.2 it held only the six idle gates. The register kind's worst
+setup path is the engine's phase register into the multiplier's operand selects, as in the first record.
+
+Release runs
+------------
+
+A clone of 0accd9a with ``build`` linked to an empty folder ran ``make signoff`` (2 hours 12 minutes, exit status
+0). Release 1.2's and the level's synthesis came first, then three chains side by side, each pinned by
+``taskset``: release 1.1's flow, sign-off and own checks followed by release 1.2's change, sign-off, own checks and
+view check on CPUs 0 to 5; the derivative's on CPUs 6 to 10; the level's flow, sign-off, own checks, LEF
+comparison and view check on CPUs 11 to 14. Release 1.1's GDS was then checked against its fingerprint. The
+level's final DEF, netlist and committed views (``lp/views``) are byte-equal to the record run's in the development
+build, and its GDS matches the record run's on all 34 layers (``scripts/gds_fingerprint.py write`` on the clean
+GDS, ``check`` on the record run's), so every figure of the record stands for the clean run. From the log::
+
+    SIGNOFF PASS tusk_eq: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tusk_eq_compact: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tusk_eq_lp: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tusk_eq_eco: 32 passed; not applicable: levels, faults
+    figures: ... power_mw=28.143 ... setup_slack_ns=0.25207 hold_slack_ns=0.044154 ...
+    | slow | clk_core | 4637 | 5 | 3.106 | 3.410 | 3.859 | 0.753 | 0.147 | 0.186 | 0.245 |
+    check_floorplan: spare flip-flops by clock: clk_core 92, clk_fabric 8
+    decap share of the free area 0.818 (at least 0.500)
+    revision margin: PASS
+    93 groups, 0 under +0.12 ns setup or +0.02 ns hold at the enable
+    lef_compare: PASS, no differences
+    check_views: pass
+    gds_fingerprint: pass, build/flow/final/tusk_eq.gds matches eco/base_fingerprint.txt on all 34 layers
+
+Every own check passed on each of the four layouts: loop slack, floorplan, clock report, four-state, scan shift,
+constraint check in both modes, decap report, kit-revision margin and view check, with the chain-7 join on the
+derivative, the rewiring self-test on release 1.2's change, and the bank-gate enable margin, power by group and
+LEF comparison on the level. The level's sign-off counts 31 checks here against 30 in its record run, because
+``record`` now compares with the committed rows.
+
+On the same build, ``signoff run signoff/tusk_eq_lp.toml --release --out build/lp/signoff/release`` (pinned to
+CPUs 0 to 7, 34 minutes) ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=28.143 period_ns=7.14 setup_slack_ns=0.25207 hold_slack_ns=0.044154 ...
+    SIGNOFF PASS tusk_eq_lp: 31 passed; not applicable: frozen, levels, faults
+
 Not done or not checked
 -----------------------
 
-- The clean-checkout ``make signoff`` of the four configurations and the level's ``--release`` run.
 - The skew of 0.753 ns has no bar; hold repair covers it with 622 hold buffers at the clock stage.
 - The gating rule counts one gate per group, as the plan states it; the clones' clock pins (3 uW each while their
   parent clock runs) are in the record's power figure but not in the rule.
 - The power-recovery stage judges power by the tool's default activity, not the workload's.
 - The enable rates come from one zero-delay run of the workload on the generic netlist.
+- The spares are 2.7% of the logic and clock cells with release 1.1's 50-cluster grid on the smaller netlist,
+  above the plan's "about 2%".
+- The bank gates have 729 clones against the plan's 300 to 385, because the placer spreads a bank's flops.
+- The kit-revision hold margin of the register kind is +0.023 ns against the bar of +0.02 ns.

@@ -308,3 +308,13 @@ figure that the stage does not produce.
      - 0
      - 0.603
      - Release 1.4
+   * - Release 1.4, clean-checkout make signoff and --release
+     - 0accd9a
+     - all four layouts from an empty build folder in three pinned chains; sign-off of the four configurations (PASS), the level's release run (PASS), own checks, base fingerprint; the level's DEF equal to the record's
+     - +0.252
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 0.603
+     - Release 1.4

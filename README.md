@@ -6,7 +6,7 @@ decision-feedback and near-end crosstalk taps with a least-squares lattice in a-
 pair, then writes the taps to the filter bank. It is one flat IHP SG13G2 block, `tusk_eq`, at 140 MHz, with one
 lattice engine and five SRAM macros, decap cells over 80% of its free core area and 50 clusters of spare cells
 for metal-only changes. Release 1.3 adds a second layout of the same function, `tusk_eq_compact`, on a 4:1
-outline 17% smaller (2404 x 601 um), with its own views in `compact/views`. Release 1.4, in development, adds a third layout,
+outline 17% smaller (2404 x 601 um), with its own views in `compact/views`. Release 1.4 adds a third layout,
 `tusk_eq_lp`, on release 1.1's outline and pins, with register-bank clock gates, for 28.1 mW against 38.9 mW.
 
 ![Routed tusk_eq](doc/images/tusk_eq_layout.png)
@@ -26,15 +26,21 @@ run's GDS: the same floorplan scheme on a band 60 um shorter.
 The routed low-power level of release 1.4 (2646 x 662 um), drawn by `make lp-picture` from the record run's GDS
 in the development build: release 1.1's floorplan with a less crowded band.
 
-**Release 1.4 is in development, not declared.** It adds a fourth layout, the low-power level `tusk_eq_lp`:
+**Release 1.4 is commit 0accd9a, signed off.** It adds a fourth layout, the low-power level `tusk_eq_lp`:
 release 1.2's function on release 1.1's outline, pins and grid (its abstract equals `views/tusk_eq.lef` apart
 from the antenna areas, `make lp-lef-compare`), with 93 register-bank clock gates from its own synthesis (822
 with their clones at the leaves of the clock tree), spare clock gates in front of the spare flip-flops and a
-power-recovery stage. In the development build the record run of the flow of bd1e6e4 (csv committed as a743cef)
-ended `SIGNOFF PASS tusk_eq_lp: 30 passed; not applicable: frozen, levels, faults, record` at 28.14 mW on the
-workload (release 1.2: 38.85 mW, locked goal at most 33.0 mW), and the level's own checks all passed (loop slack, floorplan, clock report, four-state, scan shift, constraint check in both modes, decap report, kit-revision margin, bank-gate enable margin, LEF comparison, view check) (run
-record Release 1.4). The clean-checkout `make signoff` of all four configurations and the level's `--release`
-run have not been made, so nothing of release 1.4 is signed off yet.
+power-recovery stage. In a clone of 0accd9a whose build folder started empty, `make signoff` built and signed off
+all four configurations in three pinned chains side by side and ended `SIGNOFF PASS tusk_eq: 31 passed`,
+`SIGNOFF PASS tusk_eq_eco: 32 passed`, `SIGNOFF PASS tusk_eq_compact: 31 passed` and `SIGNOFF PASS tusk_eq_lp: 31
+passed` (not applicable: levels, faults, and frozen for all but the change), every own check passed on each
+layout (loop slack, floorplan, clock report, four-state, scan shift, constraint check in both modes, decap
+report, kit-revision margin, view check; on the level also the bank-gate enable margin and the LEF comparison),
+release 1.1's rebuilt GDS matched its fingerprint on all 34 layers, and `make` exited with status 0 (2 h 12 min);
+`signoff run signoff/tusk_eq_lp.toml --release` on the same build ended `SIGNOFF PASS tusk_eq_lp: 31
+passed`. The level draws 28.14 mW on the workload (release 1.2: 38.85 mW, locked
+goal at most 33.0 mW); its final DEF is byte-equal to the record run's in the development build (flow of bd1e6e4,
+csv a743cef) (run record Release 1.4). Later commits add only documents.
 
 **Release 1.3 is commit d59ef37, signed off.** It adds the compact derivative `tusk_eq_compact`: release 1.2's
 function on a 2404.32 x 601.02 um outline (65% starting utilization), with its own floorplan, grid, clock tree,
@@ -71,9 +77,9 @@ release 1.1 figures are from the record run of a8c48b9 and the release runs of e
 the release 1.2 figures from the clean-checkout `make signoff` of 5d7d9b3 (run record Release 1.2), and the
 release 1.3 figures from the derivative's record run, which the clean-checkout `make signoff` of d59ef37
 repeated (run record Release 1.3), and the release 1.4 figures from the level's record run in the development
-build (run record Release 1.4).
+build, which the clean-checkout `make signoff` of 0accd9a repeated (run record Release 1.4).
 
-| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (development, flow of bd1e6e4) | Run |
+| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (0accd9a) | Run |
 |---|---|---|---|---|---|---|---|
 | `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | +0.252 ns | sign-off |
 | Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | +0.044 ns (1.4: at least +0.03 ns, locked goal) | sign-off |
@@ -94,7 +100,10 @@ build (run record Release 1.4).
 
 ## Closed and open
 
-Closed: release 1.3's compact derivative (its settings and make rules in `flow/tusk_eq_compact` and
+Closed: release 1.4's low-power level (its synthesis wrapper with the gating plan, the committed list of ungated
+groups and the gating rule in `flow/tusk_eq_lp`, the clock stage with bank gates at the leaves, spare clock
+gates, the sizing-only second ECO round, the power-recovery stage, views, spare table, LEF comparison, sign-off
+configuration and review rows P-1 to P-5); release 1.3's compact derivative (its settings and make rules in `flow/tusk_eq_compact` and
 `compact/compact.mk`, own floorplan, clock and second ECO stages, own feed points, views, pin and spare tables,
 scan spare flip-flops with a chain-7 join test, sign-off configuration and review rows C-1 to C-6); release 1.2's metal-only change (patches in `eco/`, the spare patch, the ECO stage with its base
 fingerprint, wiring and mask checks, its own sign-off configuration, views and review rows E-1 to E-5); the
@@ -107,9 +116,6 @@ scan shift through all 8 chains, decap coverage, kit-revision margin, view check
 
 Open (each in `signoff/pending` with its figure, or below):
 
-- Release 1.4 is not declared: the clean-checkout `make signoff` of the four configurations (three pinned chains,
-  expected 3 to 3.5 h) and `signoff run signoff/tusk_eq_lp.toml --release` have not been run; the level's figures
-  are from its record run in the development build.
 - The level's `clk_core` skew is 0.753 ns at the slow corner over 4,637 sinks (release 1.2: 0.333 ns) and its
   mean insertion 3.410 ns (2.923 ns), because the flops behind a bank gate arrive one gate and one buffer after
   their tree's leaves and the idle-gate trees are padded to a later target; no bar applies. Its spares are 2.7%
