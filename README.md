@@ -155,9 +155,10 @@ enable-rate simulation and the gating rule, the LEF comparison, the gate margin 
 them), `signoff` on the bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make
 eco-bench`, with the patches applied), release 1.1's flow, the derivative's and the low-power level's (with its
 own synthesis) through global placement side by side, each with its constraint, macro and supply checks and the
-floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On e30bf29 it
-took 32 minutes (1,937 s) on the development machine with an empty `HOME`, and on ddffa07 31
-minutes (1,854 s) beside the level's record run; most of it is the bench, coverage and mutant builds.
+floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On 7eb1ca8 (the
+release 1.4 declaration; later commits change only the README) it took 30 minutes (1,818 s) on the development
+machine with an empty `HOME`, on e30bf29 32 minutes (1,937 s), and on ddffa07 31 minutes (1,854 s) beside the
+level's record run; most of it is the bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|---|
