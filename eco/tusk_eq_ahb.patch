@@ -13,7 +13,7 @@
    logic address_fault;
    logic register_space;
    logic [1:0] register_index;
-@@ -53,7 +55,9 @@
+@@ -54,7 +56,9 @@
  
    // address phase
    assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];

@@ -44,6 +44,7 @@ module tusk_eq_ahb (
   logic start_pending;
   logic command_waiting;
   logic status_valid;
+  logic status_answer;
   logic pending;
   logic valid;
   logic busy;
@@ -60,9 +61,11 @@ module tusk_eq_ahb (
   assign select_command = register_space && (register_index == 2'd1);
   assign checked_write = ahb_hwrite && !address_fault && (select_config || select_command);
 
-  // the flags clear one cycle after the core reset is seen, so STATUS masks them in that cycle
-  assign pending = start_pending && !core_in_reset;
-  assign valid = status_valid && !core_in_reset;
+  // the flags take a new status word and the core reset one cycle after status_data and core_in_reset show
+  // them, so STATUS applies both in that cycle
+  assign status_answer = status_update && (status_data[3:0] == command_data[8:5]);
+  assign pending = start_pending && !status_answer && !core_in_reset;
+  assign valid = (status_valid || status_update) && !core_in_reset;
   assign busy = pending || (valid && status_data[4]) || (!valid && !core_in_reset);
 
   // register views
@@ -158,7 +161,7 @@ module tusk_eq_ahb (
       start_pending <= 1'b1;
       command_waiting <= 1'b1;
     end else begin
-      if (status_update && (status_data[3:0] == command_data[8:5])) begin
+      if (status_answer) begin
         start_pending <= 1'b0;
       end
       if (command_send) begin
