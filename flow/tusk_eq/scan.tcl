@@ -199,6 +199,39 @@ dict for {clock count} $scan_chains_by_clock {
       }
     }
 
+    # the last stripe has none to come, so the one below it hands on its topmost single flop with a reset
+    # when the rest holds none, and takes the lowest single flop of the rest
+    if {$stripe == $count - 2} {
+      set ahead 0
+      foreach unit $units {
+        incr ahead [has_reset [lindex [lindex $unit 2] end]]
+      }
+      set given -1
+      set resets 0
+      for {set index 0} {$index < [llength $taken]} {incr index} {
+        set unit [lindex $taken $index]
+        if {![has_reset [lindex [lindex $unit 2] end]]} continue
+        incr resets
+        if {[llength [lindex $unit 2]] == 1 && ($given < 0 || [lindex $unit 1] > [lindex $taken $given 1])} {
+          set given $index
+        }
+      }
+      set received -1
+      for {set index 0} {$index < [llength $units]} {incr index} {
+        if {[llength [lindex [lindex $units $index] 2]] == 1} {
+          set received $index
+          break
+        }
+      }
+      if {!$ahead && $resets > 1 && $given >= 0 && $received >= 0} {
+        set handed [lindex $taken $given]
+        set unit [lindex $units $received]
+        set units [lsort -real -index 1 [lreplace $units $received $received $handed]]
+        set taken [lreplace $taken $given $given $unit]
+        puts "scan: stripe $stripe of $clock hands [flop_name [lindex $handed 2 0]] on for the last stripe to end on"
+      }
+    }
+
     set taken [lsort -real -index 1 $taken]
     set half [expr {[llength $taken] / 2}]
     set lower [lrange $taken 0 $half-1]
