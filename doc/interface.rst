@@ -39,7 +39,8 @@ A reset of one domain alone has these effects.
      - Fabric domain
    * - ``rst_core_n`` alone
      - The solve in progress stops, the capture ring is emptied (all slots free, write slot 0), a tap word
-       that was offered is withdrawn, and ``cap_ready`` and ``tap_valid`` are 0 until the reset ends.
+       that was offered is withdrawn, and ``cap_ready`` and ``tap_valid`` are 0 until the reset ends. The
+       core's first status word after the reset shows SEQ 0, REJECTED 0, FULL 0, WRITE_SLOT 0 and DONE 0.
      - CONFIG keeps its value. STATUS shows CORE_RESET while the core is in reset. A START that was pending
        is discarded and PENDING clears, so BUSY reads 0. A START write during the core reset gets an ERROR
        response. After the reset ends the core sends a new status word.
@@ -145,11 +146,12 @@ in order, symbol 0 first. After the 64th word the slot is full and writing moves
 0). The window framing is therefore implicit: after a core reset the first word taken is symbol 0 of slot 0.
 
 ``cap_ready`` is 0 while the current write slot is full, which happens when four windows wait to be solved,
-or when the slot that comes next has not yet been released. It may also drop for a cycle or two while the
-engine reads the capture memory. ``cap_valid`` may rise or fall in any cycle, and a word offered is held by
-the front end until it is taken.
+or when the slot that comes next has not yet been released. It may also drop for up to two cycles per engine
+while the engines read the capture memory. ``cap_valid`` may rise or fall in any cycle, also before its word
+is taken, which withdraws the word.
 
-A slot is released when the engine has read it for the last time, which is before its taps are written.
+A slot is released when the engine has drained after the last sweep of its window, which is before its taps
+are written.
 Capture writes and engine reads of the capture memory can meet in one cycle. The engine read then goes
 first and the capture word waits in the input buffer, so a word that has been taken is never lost and the
 order of words is kept.
@@ -190,7 +192,8 @@ The taps estimate the decision of pair p at symbol n - 3 (the decision delay) fr
 samples scaled as sample / 512 and codes as code / 8, and the desired decision as code / 16.
 
 The tap converter writes the whole window into the tap memory before the stream starts, so the stream never
-waits for a product and the order above is fixed.
+waits for a product and the order above is fixed. With ``tap_ready`` held at 1 the stream moves four words in
+every five cycles.
 
 Registers
 ---------
@@ -248,6 +251,8 @@ as an error below has no effect, and the read data of a read that gets ERROR is 
      - 
      - 
 
+Bits that hold no field read 0.
+
 .. list-table:: STATUS fields
    :header-rows: 1
 
@@ -256,8 +261,8 @@ as an error below has no effect, and the read data of a read that gets ERROR is 
      - Meaning
    * - 0
      - BUSY
-     - PENDING, or the core is solving a window or writing its taps (from the last status word), or no
-       status word has arrived yet and the core is not in reset
+     - PENDING, or the last status word shows the core solving a window or streaming its taps (until the
+       last tap word is taken), or no status word has arrived yet and the core is not in reset
    * - 1
      - PENDING
      - A START has been accepted and no status word with its sequence number has arrived yet
@@ -281,7 +286,10 @@ as an error below has no effect, and the read data of a read that gets ERROR is 
      - A status word has arrived since the last reset of either domain
    * - 23:16
      - DONE
-     - Windows completed since the core reset, modulo 256
+     - Windows whose last tap word has been taken since the core reset, modulo 256
+
+While VALID is 0, SEQ, REJECTED, FULL, WRITE_SLOT and DONE hold the last word that arrived (0 after
+``ahb_hresetn``).
 
 Error responses:
 
@@ -308,12 +316,13 @@ command's sequence number returns and PENDING clears.
 
 A STATUS read in the cycle after the START write returns BUSY = 1 because PENDING is set at the START write.
 BUSY then stays 1 until a status word shows the core idle with that sequence number. The status word changes
-only through its handshake, so a read returns a whole old word or a whole new word, never a mix.
+only through its handshake, so a read returns a whole old word or a whole new word, never a mix. A change in
+the core shows in STATUS within 20 ``clk_fabric`` cycles at the rated clocks.
 
 The time of one window is counted in ``clk_core`` cycles from the cycle after the command reaches the core to
 the acceptance of the last tap word with ``tap_ready`` held high. With the one engine that the block is built
-with, the engine uses 65,536 of them and its pipeline drains in 52 more. The remainder is the tap conversion and
-the 64 tap writes, under 4,000 cycles, so a window takes at most 69,535 cycles.
+with, the engine uses 65,536 of them. The drain, the tap conversion and the 64 tap writes take under 4,000
+cycles, so a window takes at most 65,536 + 3,999 = 69,535 cycles (32,768 + 3,999 = 36,767 with ``ENGINES`` = 2).
 
 Requests that meet
 ------------------

@@ -162,7 +162,8 @@ model's test keeps this case as an expected failure, listed as open.
 The cascade is also not the joint solution. Where the inputs of two sections are correlated (a received sample
 that contains crosstalk, and that crosstalk source), the earlier section takes part of the later one's share
 and the later one cannot return it. For x = d + 0.5c with independent white d and c, the joint solution is
-feedforward 1 and crosstalk -0.5, while the cascade gives 0.8 and -0.4. The model's own test records the
+feedforward 1 and crosstalk -0.5, while exact sections in cascade would give 0.8 and -0.4, and this lattice,
+with the shrink described above, gives about 0.80 and -0.14. The model's own test records the
 difference against an exponentially weighted batch solution of the full joint regressor, and the miss is
 listed as open.
 
@@ -731,10 +732,10 @@ the same cascaded sections and with an exponentially weighted batch solution of 
      - 0.015
      - 0.13
 
-Against a double-precision copy of the same lattice and step-up, the fixed-point model differs by at most
-0.011. The largest joint-solution taps on these channels are 0.29 to 0.51, so the joint difference is of the
-size of the taps themselves for small k. Solvers that aim at the joint solution are judged in section Joint tap
-solution.
+On these windows the fixed-point model differs from a double-precision copy of the same lattice and step-up by
+at most 0.011. Other channel windows reach 0.066 at k = 3. The largest joint-solution taps on these channels
+are 0.29 to 0.51, so the joint difference is of the size of the taps themselves for small k. Solvers that aim
+at the joint solution are judged in section Joint tap solution.
 
 Joint tap solution
 ------------------
