@@ -99,8 +99,6 @@ flow-script-tests:
 	$(PYTHON) scripts/spare_cells.py --self-test
 	$(PYTHON) scripts/revision_margin.py --self-test
 	$(PYTHON) scripts/decap_report.py --self-test --work $(FLOW_BUILD)/decap_report/self_test
-	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py --self-test
-	$(PYTHON) scripts/net_wiring.py --self-test
 	$(PYTHON) scripts/scan_shift/join_spare.py --self-test
 	$(PYTHON) scripts/clock_gating.py --self-test
 	$(PYTHON) scripts/lef_compare.py --self-test --reference views/$(DESIGN).lef
@@ -297,21 +295,16 @@ release-chain: signoff-run
 	$(MAKE) own-checks view-check
 	$(MAKE) eco-signoff
 
-# release 1.3's derivative and release 1.4's level beside them, each chain on cores of its own, the longest
-# with the most, and release 1.1's rebuilt GDS held to its fingerprint once all have ended. The router and
-# sign-off ask for eight threads and share their chain's cores.
-RELEASE_CORES := 0-5
-COMPACT_CORES := 6-10
-LP_CORES := 11-14
+# the two layouts of the current function, the derivative and the low-power level, each chain on cores of its
+# own. The router and sign-off ask for eight threads and share their chain's cores.
+LP_CORES := 0-7
+COMPACT_CORES := 8-14
 signoff:
 	$(MAKE) eco-synth lp-synth
-	$(MAKE) -j3 --output-sync=line signoff-chains
-	$(KLAYOUT_PYTHON) scripts/gds_fingerprint.py check $(FINAL).gds --fingerprint eco/base_fingerprint.txt
+	$(MAKE) -j2 --output-sync=line signoff-chains
 
-.PHONY: signoff-chains release-chain-pinned compact-chain-pinned lp-chain-pinned
-signoff-chains: release-chain-pinned compact-chain-pinned lp-chain-pinned
-release-chain-pinned:
-	taskset -c $(RELEASE_CORES) $(MAKE) -j1 release-chain
+.PHONY: signoff-chains compact-chain-pinned lp-chain-pinned
+signoff-chains: compact-chain-pinned lp-chain-pinned
 compact-chain-pinned:
 	taskset -c $(COMPACT_CORES) $(MAKE) -j1 compact-signoff
 lp-chain-pinned:

@@ -81,9 +81,11 @@ $(COMPACT_FLOW)/9_extract_slow.spef $(COMPACT_FLOW)/9_extract_fast.spef &: $(COM
   flow/$(COMPACT)/extract_eco.tcl $(COMPACT_SETUP)
 	$(call stage,9_extract,$(OPENROAD) flow/$(COMPACT)/extract_eco.tcl)
 
+# the second round sizes only (flow/tusk_eq_lp/eco_round.tcl), because the round judges swapped pins on their
+# old wires: with swaps it estimated +0.069 ns on the kit's cells and extracted at -0.041 ns
 $(COMPACT_FLOW)/9_1_eco.odb: $(COMPACT_FLOW)/9_eco.odb $(COMPACT_FLOW)/9_extract_slow.spef $(COMPACT_FLOW)/9_extract_fast.spef \
-  flow/$(COMPACT)/eco_round.tcl $(BASE_SCRIPTS)/eco.tcl $(COMPACT_SETUP) $(SDC)
-	$(call stage,9_1_eco,$(OPENROAD) flow/$(COMPACT)/eco_round.tcl)
+  flow/tusk_eq_lp/eco_round.tcl flow/$(COMPACT)/eco_round.tcl $(BASE_SCRIPTS)/eco.tcl $(COMPACT_SETUP) $(SDC)
+	$(call stage,9_1_eco,$(OPENROAD) flow/tusk_eq_lp/eco_round.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_round_summary.txt
 
 $(COMPACT_FLOW)/8_finish.odb $(COMPACT_LAYOUT).odb $(COMPACT_LAYOUT).def $(COMPACT_LAYOUT).v &: $(COMPACT_FLOW)/9_1_eco.odb \
@@ -156,7 +158,7 @@ compact-views-update: $(addprefix $(COMPACT_VIEWS)/,$(COMPACT_COMMITTED_VIEWS)) 
 	$(PYTHON) scripts/spare_cells.py table --def $(COMPACT_LAYOUT).def --out doc/integration_spares_compact.rst \
 	  --title "Spare clusters of tusk_eq_compact"
 
-# the project's own checks on the derivative's layout; the RTL four-state run is the change's (eco-own-checks)
+# the project's own checks on the derivative's layout
 COMPACT_SIGNOFF_REPORT := $(COMPACT_SIGNOFF_OUT)/$(COMPACT)
 compact-own-checks: $(COMPACT_LAYOUT).odb $(COMPACT_LAYOUT).v $(COMPACT_ALL_VIEWS)
 	cat $(COMPACT_FLOW)/reports/views_slow_loops.txt $(COMPACT_FLOW)/reports/views_fast_loops.txt \
@@ -166,6 +168,8 @@ compact-own-checks: $(COMPACT_LAYOUT).odb $(COMPACT_LAYOUT).v $(COMPACT_ALL_VIEW
 	$(PYTHON) scripts/clock_report.py --odb $(COMPACT_LAYOUT).odb --sdc constraints/$(DESIGN)_func.sdc --corners slow fast typical \
 	  --spef slow=$(COMPACT_VIEWS)/$(DESIGN)_slow.spef fast=$(COMPACT_VIEWS)/$(DESIGN)_fast.spef --work $(COMPACT_FLOW)/clock_report \
 	  --out $(COMPACT_FLOW)/reports/clock_report.txt
+	$(PYTHON) scripts/xcheck/xcheck.py --rtl --design eco/design.json --build $(COMPACT_BUILD)/verify/xcheck/rtl \
+	  +narrow_reads +identifier=54455132
 	$(PYTHON) scripts/xcheck/xcheck.py --netlist $(COMPACT_LAYOUT).v --build $(COMPACT_BUILD)/verify/xcheck/final \
 	  +narrow_reads +identifier=54455132
 	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(COMPACT_LAYOUT).v --chains $(COMPACT_FLOW)/reports/scan_chains.txt \

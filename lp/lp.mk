@@ -191,7 +191,7 @@ lp-views-update: $(addprefix $(LP_VIEWS)/,$(LP_COMMITTED_VIEWS)) $(LP_LAYOUT).de
 	$(PYTHON) scripts/spare_cells.py table --def $(LP_LAYOUT).def --out doc/integration_spares_lp.rst \
 	  --title "Spare clusters of tusk_eq_lp"
 
-# the project's own checks on the level's layout; the RTL four-state run is the change's (eco-own-checks)
+# the project's own checks on the level's layout
 LP_SIGNOFF_REPORT := $(LP_SIGNOFF_OUT)/$(LP)
 lp-own-checks: $(LP_LAYOUT).odb $(LP_LAYOUT).v $(LP_ALL_VIEWS)
 	cat $(LP_FLOW)/reports/views_slow_loops.txt $(LP_FLOW)/reports/views_fast_loops.txt \
@@ -201,6 +201,8 @@ lp-own-checks: $(LP_LAYOUT).odb $(LP_LAYOUT).v $(LP_ALL_VIEWS)
 	$(PYTHON) scripts/clock_report.py --odb $(LP_LAYOUT).odb --sdc constraints/$(DESIGN)_func.sdc --corners slow fast typical \
 	  --spef slow=$(LP_VIEWS)/$(DESIGN)_slow.spef fast=$(LP_VIEWS)/$(DESIGN)_fast.spef --work $(LP_FLOW)/clock_report \
 	  --out $(LP_FLOW)/reports/clock_report.txt
+	$(PYTHON) scripts/xcheck/xcheck.py --rtl --design eco/design.json --build $(LP_BUILD)/verify/xcheck/rtl \
+	  +narrow_reads +identifier=54455132
 	$(PYTHON) scripts/xcheck/xcheck.py --netlist $(LP_LAYOUT).v --build $(LP_BUILD)/verify/xcheck/final \
 	  +narrow_reads +identifier=54455132
 	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(LP_LAYOUT).v --chains $(LP_FLOW)/reports/scan_chains.txt \
