@@ -295,19 +295,11 @@ release-chain: signoff-run
 	$(MAKE) own-checks view-check
 	$(MAKE) eco-signoff
 
-# the two layouts of the current function, the derivative and the low-power level, each chain on cores of its
-# own. The router and sign-off ask for eight threads and share their chain's cores.
+# the low-power level, the layout of the current function, on cores of its own. The router and sign-off ask
+# for eight threads.
 LP_CORES := 0-7
-COMPACT_CORES := 8-14
 signoff:
 	$(MAKE) eco-synth lp-synth
-	$(MAKE) -j2 --output-sync=line signoff-chains
-
-.PHONY: signoff-chains compact-chain-pinned lp-chain-pinned
-signoff-chains: compact-chain-pinned lp-chain-pinned
-compact-chain-pinned:
-	taskset -c $(COMPACT_CORES) $(MAKE) -j1 compact-signoff
-lp-chain-pinned:
 	taskset -c $(LP_CORES) $(MAKE) -j1 lp-signoff
 
 include eco/eco.mk
