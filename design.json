@@ -67,7 +67,8 @@
       "+test=core_reset +seed=3",
       "+test=conversion_reset +seed=6",
       "+test=fabric_reset +seed=4",
-      "+test=crossing +seed=5"
+      "+test=crossing +seed=5",
+      "+test=status_cycles +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

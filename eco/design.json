@@ -68,7 +68,8 @@
       "+test=conversion_reset +seed=6",
       "+test=fabric_reset +seed=4",
       "+test=crossing +seed=5",
-      "+test=access_sizes +seed=8"
+      "+test=access_sizes +seed=8",
+      "+test=status_cycles +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
