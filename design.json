@@ -67,8 +67,7 @@
       "+test=core_reset +seed=3",
       "+test=conversion_reset +seed=6",
       "+test=fabric_reset +seed=4",
-      "+test=crossing +seed=5",
-      "+test=status_cycles +seed=9"
+      "+test=crossing +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

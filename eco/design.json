@@ -68,8 +68,7 @@
       "+test=conversion_reset +seed=6",
       "+test=fabric_reset +seed=4",
       "+test=crossing +seed=5",
-      "+test=access_sizes +seed=8",
-      "+test=status_cycles +seed=9"
+      "+test=access_sizes +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
