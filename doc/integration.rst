@@ -20,8 +20,14 @@ block's function, so firmware can tell release 1.1's function from release 1.2's
 derivative has release 1.2's function and ID, and its views are in ``compact/views/`` (section Compact
 derivative).
 
-The committed views are compared, at every whole sign-off run, with the ones that ``make views`` (release 1.1)
-and ``make eco-views`` (release 1.2) build from their final databases. The other views are rebuilt by
+The sources now carry the STATUS mend: STATUS shows a new status word's PENDING, BUSY and VALID in the same
+``clk_fabric`` cycle as its fields. Only the low-power level is laid out from them, and ``lp/views`` holds the
+mended level's views (section Low-power level). The views in ``views/``, ``eco/views/`` and ``compact/views/`` are
+those of releases 1.1, 1.2 and 1.3, whose layouts commit 0accd9a builds, and they do not carry the mend. ID reads
+0x5445_5132 on the mended level as on release 1.4's.
+
+At commit 0accd9a the committed views are compared, at every whole sign-off run, with the ones that ``make views``
+(release 1.1) and ``make eco-views`` (release 1.2) build from their final databases. The other views are rebuilt by
 ``make finish`` and ``make views``, or ``make eco`` and ``make eco-views``, and are not committed. The table
 names release 1.1's files.
 
@@ -591,8 +597,8 @@ release 1.1's slot: the same outline (2646.24 by 661.50 um), the same pins on th
 same obstructions and the same TopMetal1 supply straps. ``scripts/lef_compare.py`` holds its abstract to
 ``views/tusk_eq.lef`` in everything but the per-pin antenna areas (``make lp-lef-compare``). The antenna areas
 follow the routing inside the block, so the chip must read them from the level's own LEF in ``lp/views``.
-Function, registers, port budgets, clocks, resets, test ports and ID (0x5445_5132) are release 1.2's, so the
-chip's own ID register must tell the layouts apart, as for the compact derivative.
+Function, registers, port budgets, clocks, resets, test ports and ID (0x5445_5132) are release 1.2's with the
+STATUS mend, so the chip's own ID register must tell the layouts apart, as for the compact derivative.
 
 The level's views are in ``lp/views/`` with the same file names as release 1.1's, and the rest in
 ``build/lp/final`` and ``build/lp/views``, built by ``make lp`` and compared with the committed ones at every whole
@@ -600,14 +606,14 @@ sign-off run of ``signoff/tusk_eq_lp.toml``. ``make lp-view-check`` reads them b
 ``tusk_eq``. The static drop analysis uses release 1.1's feed points (``signoff/tusk_eq.power.toml``), since the
 grid is the same.
 
-In the record run of the development build, whose DEF the clean-checkout release run of release 1.4 repeated
-byte for byte, the level draws 28.14 mW on the workload (release 1.2: 38.85 mW),
-drops 0.051% on VDD, has +0.252 ns setup and +0.044 ns hold in sign-off, and keeps +0.112 ns setup and +0.023 ns
-hold for every kind of path with the kit's cell Liberty on sign-off's parasitics. Decap cells cover 81.8% of its
-free core area and hold about 1.39 nF. Its ``clk_core`` tree has 3.410 ns mean insertion and 0.753 ns skew at the
-slow corner, because the flops behind a bank gate arrive one gate and one buffer after the leaves; a top that
-balances its own clock against the block must allow for the views' latency as for ``tusk_eq`` (run record Release
-1.4). Release 1.4 is commit 0accd9a.
+In the sign-off run of the mended level (run record STATUS mend) the level draws 28.15 mW on the workload
+(release 1.2: 38.85 mW), drops 0.055% on VDD, has +0.285 ns setup and +0.049 ns hold in sign-off, and keeps
++0.113 ns setup and +0.027 ns hold for every kind of path with the kit's cell Liberty on sign-off's parasitics.
+Decap cells cover 81.6% of its free core area and hold about 1.40 nF. Its ``clk_core`` tree has 3.563 ns mean
+insertion and 0.746 ns skew at the slow corner, because the flops behind a bank gate arrive one gate and one
+buffer after the leaves; a top that balances its own clock against the block must allow for the views' latency
+as for ``tusk_eq``. Release 1.4, whose views are those of commit 0accd9a, had 28.14 mW, +0.252 ns setup and
++0.044 ns hold (run record Release 1.4).
 
 The pins are those of the table for ``tusk_eq`` above, on the same rectangles. The level's spare clusters hold a
 spare clock gate each, in front of the cluster's two scan flip-flops (specification, Release 1.4 low-power level):

@@ -318,3 +318,53 @@ figure that the stage does not produce.
      - 0
      - 0.603
      - Release 1.4
+   * - STATUS mend, level's first flow
+     - 73f6904
+     - stopped in the scan stage: chain 0 had no flop with a reset to end on
+     - +0.064 (placement)
+     - 0
+     - -
+     - -
+     - -
+     - 0.543
+     - STATUS mend
+   * - STATUS mend, derivative, release 1.3's second ECO round
+     - 73f6904
+     - flow to views; sign-off's timing checks passed (figures not kept, run stopped before DRC), kit-revision margin -0.041 ns (register) and -0.034 ns (tap_ready)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - STATUS mend
+   * - STATUS mend, derivative, sizing-only second ECO round
+     - ef90084
+     - flow to views; sign-off without the bench passed (goals aside), kit-revision margin -0.039 ns (tap_ready)
+     - +0.113
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 0.744
+     - STATUS mend
+   * - STATUS mend, derivative, third ECO round
+     - uncommitted
+     - sizing-only round on the second round's routed result; sign-off timing +0.102 ns, kit-revision margin -0.058 ns (tap_ready); not taken
+     - +0.102
+     - 0
+     - +0.066
+     - 0
+     - -
+     - -
+     - STATUS mend
+   * - STATUS mend, level, make signoff with --record
+     - 75dff08
+     - whole flow in a clone whose build started empty at 73f6904; sign-off with --record (PASS, 30 passed, 28.15 mW), own checks (all pass)
+     - +0.285
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 0.601
+     - STATUS mend

@@ -49,17 +49,17 @@ tusk_eq_eco,timed_endpoints,20009
 tusk_eq_eco,wire_length_um,1.77344e+06
 tusk_eq_lp,bench_conversion_cycles,1447
 tusk_eq_lp,bench_window_cycles,67061
-tusk_eq_lp,cell_area_um2,676617
+tusk_eq_lp,cell_area_um2,673901
 tusk_eq_lp,core_area_um2,1.67759e+06
 tusk_eq_lp,die_area_um2,1.75049e+06
 tusk_eq_lp,die_aspect,4.00036
 tusk_eq_lp,excepted_endpoints,474
 tusk_eq_lp,exceptions,16
-tusk_eq_lp,hold_slack_ns,0.044154
+tusk_eq_lp,hold_slack_ns,0.048595
 tusk_eq_lp,max_delays_ns,47.14
 tusk_eq_lp,period_ns,7.14
-tusk_eq_lp,power_mw,28.1425
-tusk_eq_lp,setup_slack_ns,0.252073
-tusk_eq_lp,synth_cells,35765
-tusk_eq_lp,timed_endpoints,21639
-tusk_eq_lp,wire_length_um,1.72852e+06
+tusk_eq_lp,power_mw,28.1546
+tusk_eq_lp,setup_slack_ns,0.28522
+tusk_eq_lp,synth_cells,36126
+tusk_eq_lp,timed_endpoints,21623
+tusk_eq_lp,wire_length_um,1.72999e+06

@@ -8,10 +8,12 @@ lattice engine and five SRAM macros, decap cells over 80% of its free core area 
 for metal-only changes. Release 1.3 adds a second layout of the same function, `tusk_eq_compact`, on a 4:1
 outline 17% smaller (2404 x 601 um), with its own views in `compact/views`. Release 1.4 adds a third layout,
 `tusk_eq_lp`, on release 1.1's outline and pins, with register-bank clock gates, for 28.1 mW against 38.9 mW.
+The current sources carry a mend of the STATUS register, and `make signoff` lays out and signs off the
+low-power level alone from them; the other layouts are those of commit 0accd9a.
 
 ![Routed tusk_eq](doc/images/tusk_eq_layout.png)
 
-The routed block of release 1.1 (2646 x 662 um): the capture memories and the engine's stage memory along the
+The routed block of release 1.1 (2646 x 662 um, as built at 0accd9a): the capture memories and the engine's stage memory along the
 north edge, the coefficient and tap memories along the south edge, and the logic band between them. The blue
 areas are the decap cells' Metal1. Release 1.2 changes only wiring; its patch is drawn in the run record
 Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
@@ -19,12 +21,28 @@ Release 1.2 (`doc/images/tusk_eq_release_1_2_patch.png`).
 ![Routed tusk_eq_compact](doc/images/tusk_eq_compact_layout.png)
 
 The routed compact derivative of release 1.3 (2404 x 601 um), drawn by `make compact-picture` from the record
-run's GDS: the same floorplan scheme on a band 60 um shorter.
+run's GDS: the same floorplan scheme on a band 60 um shorter. It does not carry the STATUS mend.
 
 ![Routed tusk_eq_lp](doc/images/tusk_eq_lp_layout.png)
 
-The routed low-power level of release 1.4 (2646 x 662 um), drawn by `make lp-picture` from the record run's GDS
-in the development build: release 1.1's floorplan with a less crowded band.
+The routed low-power level with the STATUS mend (2646 x 662 um), drawn by `make lp-picture` from the GDS of
+the run in run record STATUS mend: release 1.1's floorplan with a less crowded band.
+
+**The STATUS mend, commit 75dff08, is signed off on the low-power level.** STATUS now shows a new status word's
+PENDING, BUSY and VALID in the same `clk_fabric` cycle as its fields; before, the answer to a START read once
+with PENDING and BUSY still 1, and the first word after `ahb_hresetn` once with VALID 0. The testbench's status
+run reads STATUS in every `clk_fabric` cycle across both cases and a whole window, and fails on the old RTL. The
+mend is in the sources, so only a layout built from them carries it, and `make signoff` builds one: the
+low-power level `tusk_eq_lp`, laid out again, with its views in `lp/views` (release 1.4's are at 0accd9a).
+Release 1.1's layout, release 1.2's metal-only change (its scripts stay in `eco/`, outside `make signoff` and
+CI) and release 1.3's derivative do not carry it; commit 0accd9a builds them, and `views/`, `eco/views` and
+`compact/views` hold their views. The derivative laid out from the mended sources missed the kit-revision margin
+and was not taken (Closed and open). In a clone whose build folder started empty at 73f6904 and was brought forward to
+75dff08 (a stage reruns only where its inputs changed), `make signoff SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS
+tusk_eq_lp: 30 passed; not applicable: frozen, levels, faults, record`, every own check passed (loop slack,
+floorplan, clock report, four-state on RTL and netlist, scan shift, constraint check in both modes, decap
+report, kit-revision margin, bank-gate enable margin, power by group, LEF comparison, view check) and `make`
+exited with status 0. The level draws 28.15 mW on the workload (run record STATUS mend).
 
 **Release 1.4 is commit 0accd9a, signed off.** It adds a fourth layout, the low-power level `tusk_eq_lp`:
 release 1.2's function on release 1.1's outline, pins and grid (its abstract equals `views/tusk_eq.lef` apart
@@ -77,30 +95,32 @@ release 1.1 figures are from the record run of a8c48b9 and the release runs of e
 the release 1.2 figures from the clean-checkout `make signoff` of 5d7d9b3 (run record Release 1.2), and the
 release 1.3 figures from the derivative's record run, which the clean-checkout `make signoff` of d59ef37
 repeated (run record Release 1.3), and the release 1.4 figures from the level's record run in the development
-build, which the clean-checkout `make signoff` of 0accd9a repeated (run record Release 1.4).
+build, which the clean-checkout `make signoff` of 0accd9a repeated (run record Release 1.4), and the STATUS mend
+figures from the level's `make signoff` at 75dff08 and its own checks (run record STATUS mend).
 
-| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (0accd9a) | Run |
-|---|---|---|---|---|---|---|---|
-| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | +0.252 ns | sign-off |
-| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | +0.044 ns (1.4: at least +0.03 ns, locked goal) | sign-off |
-| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | +0.075 ns, +0.041 ns (same paths) | +0.091 ns, +0.038 ns | +0.112 ns, +0.023 ns (bank gates' enables +0.131 ns) | `make revision-margin` in `make signoff` |
-| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | +0.390 ns slow, +4.416 ns fast | +0.212 ns slow, +4.306 ns fast | +0.424 ns slow, +4.382 ns fast | `scripts/loop_slack.py` in `make signoff` |
-| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | unchanged (80.4%) | 74.8% (227,348 of 303,760 um2), 0.62 nF, 3.25 times | 81.8% (503,674 of 615,887 um2), 1.39 nF, 10.0 times | `make decap-report` in `make signoff` |
-| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | 7 used (cluster 27), 893 free | 774 spares in 43 clusters (2.0%); spare flip-flops are scan flops, 8 on `clk_fabric` in the west zone | 950 spares in 50 clusters (2.7%); each cluster's two scan flip-flops behind a spare clock gate whose enable is tied low, 8 on `clk_fabric` | floorplan check in `make signoff` |
-| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | bench run `workload` |
-| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | 42,734 synthesised cells of the patched RTL; layout cells unchanged | release 1.2's netlist, 46,996 placed cells | release 1.2's function through the level's own synthesis: 35,765 cells (27,848 without buffers and ties), 93 bank gates; 43,413 placed cells | sign-off |
-| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | unchanged | 1.3: 4:1 from 65% starting utilization: 2404.32 x 601.02 um, start 0.6479, 0.7432 placed | release 1.1's: 2646.24 x 661.50 um, start 0.5067, 0.603 placed | sign-off goals, floorplan check |
-| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | 0.057% | 0.062% (0.74 mV on VDD, 0.050% on VSS), 158 own feed points | 0.051% (0.61 mV on VDD), release 1.1's feed points | sign-off |
-| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | 38.9 mW | 38.6 mW | 28.1 mW (1.4: at most 33.0 mW, locked goal) | sign-off |
-| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off |
-| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 | release 1.1's pins by edge in release 1.1's order, held by the floorplan check | release 1.1's pins on their rectangles; the LEF equals release 1.1's apart from antenna areas (`make lp-lef-compare`) | CI, `make signoff` |
-| Narrow reads, ID | 1.2: byte and even halfword reads answered like word reads, ID 0x5445_5132, nothing else changed | | | bench passes with run `access_sizes` (every size and offset at every register); mutants 26/30 and 19/20 | release 1.2's function and ID (ID[7:0] is the function revision) | release 1.2's function and ID | sign-off `bench`, `mutants`, `equiv`, `rtl` |
-| Metal-only change | 1.2: no cell added, removed, resized or moved; base layers, pins, outline, ports, clock tree, TopVia1 and TopMetal1 kept; only the patch's nets rerouted | | | 0, 0, 0, 0 cells; 32 nets rerouted of 32; 9 masks changed | | | sign-off `frozen`, `goals`; `make eco` wiring and mask checks |
-| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | committed in `eco/views`, equal to the rebuilt ones, view check passes | committed in `compact/views`, equal to the rebuilt ones, view check passes | committed in `lp/views`, equal to the rebuilt ones, view check passes | sign-off `rebuilt`, view check |
+| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (0accd9a) | STATUS mend `tusk_eq_lp` (75dff08) | Run |
+|---|---|---|---|---|---|---|---|---|
+| `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | +0.252 ns | +0.285 ns | sign-off |
+| Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | +0.044 ns (1.4: at least +0.03 ns, locked goal) | +0.049 ns | sign-off |
+| Margin on the kit's cell Liberty (0.1.4) on sign-off's parasitics | 1.1: +0.05 ns setup, +0.02 ns hold for every kind of path, both modes, every corner | +0.001 ns, +0.014 ns | +0.075 ns, +0.041 ns | +0.075 ns, +0.041 ns (same paths) | +0.091 ns, +0.038 ns | +0.112 ns, +0.023 ns (bank gates' enables +0.131 ns) | +0.113 ns, +0.027 ns (bank gates' enables +0.410 ns setup, +0.199 ns hold) | `make revision-margin` in `make signoff` |
+| Divider remainder recurrence | one cycle, positive slack at both corners | +0.445 ns slow | +0.390 ns slow, +4.416 ns fast | +0.390 ns slow, +4.416 ns fast | +0.212 ns slow, +4.306 ns fast | +0.424 ns slow, +4.382 ns fast | +0.178 ns slow, +4.283 ns fast | `scripts/loop_slack.py` in `make signoff` |
+| Decap cells | 1.1: at least half of the free core area after the ECO | none | 80.4% (483,166 of 600,697 um2), 1.33 nF, 6.9 times the switched capacitance per cycle | unchanged (80.4%) | 74.8% (227,348 of 303,760 um2), 0.62 nF, 3.25 times | 81.8% (503,674 of 615,887 um2), 1.39 nF, 10.0 times | 81.6% (504,557 of 618,603 um2), 1.40 nF, 10.0 times | `make decap-report` in `make signoff` |
+| Spare cells | 1.1: about 2% of the logic cells, clusters at about 150 um | none | 900 spares in 50 clusters (2.3%), each input but a flip-flop clock on its own tie cell | 7 used (cluster 27), 893 free | 774 spares in 43 clusters (2.0%); spare flip-flops are scan flops, 8 on `clk_fabric` in the west zone | 950 spares in 50 clusters (2.7%); each cluster's two scan flip-flops behind a spare clock gate whose enable is tied low, 8 on `clk_fabric` | as release 1.4 (950 spares in 50 clusters) | floorplan check in `make signoff` |
+| Window time | 65,536 + 3,999 cycles with one engine | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | 67,061 cycles | bench run `workload` |
+| Size | about 30,000 cells, engine count set by it | 32,978 cells at the first synthesis (buffers and ties aside) | unchanged RTL, 42,746 synthesised cells in all | 42,734 synthesised cells of the patched RTL; layout cells unchanged | release 1.2's netlist, 46,996 placed cells | release 1.2's function through the level's own synthesis: 35,765 cells (27,848 without buffers and ties), 93 bank gates; 43,413 placed cells | 36,126 cells (28,050 without buffers and ties), 93 bank gates; 43,304 placed cells | sign-off |
+| Outline | 4:1 from 53% starting utilization, fixed at RTL freeze | 2646.24 x 661.50 um, aspect 4.0004, start 0.5325 | the same, 0.612 placed | unchanged | 1.3: 4:1 from 65% starting utilization: 2404.32 x 601.02 um, start 0.6479, 0.7432 placed | release 1.1's: 2646.24 x 661.50 um, start 0.5067, 0.603 placed | release 1.1's, start 0.5077, 0.601 placed | sign-off goals, floorplan check |
+| Static IR drop | 3% per rail | 0.075% | 0.057% (0.68 mV on VDD, 0.047% on VSS) | 0.057% | 0.062% (0.74 mV on VDD, 0.050% on VSS), 158 own feed points | 0.051% (0.61 mV on VDD), release 1.1's feed points | 0.055% (0.66 mV on VDD), release 1.1's feed points | sign-off |
+| Power | | 38.1 mW on the workload, typical corner | 38.9 mW | 38.9 mW | 38.6 mW | 28.1 mW (1.4: at most 33.0 mW, locked goal) | 28.2 mW | sign-off |
+| DRC, LVS | no marker, every pin on its net | 0 markers, passed | 0 markers with the decap cells, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off |
+| Pins, layers | capture north, tap south, rest west, none east, signals on Metal1 to Metal5 | held by `scripts/check_floorplan.py` | the same | unchanged; masks changed: Metal1 to Metal5, Via1 to Via4 | release 1.1's pins by edge in release 1.1's order, held by the floorplan check | release 1.1's pins on their rectangles; the LEF equals release 1.1's apart from antenna areas (`make lp-lef-compare`) | as release 1.4; the LEF equals release 1.1's apart from antenna areas | CI, `make signoff` |
+| Narrow reads, ID | 1.2: byte and even halfword reads answered like word reads, ID 0x5445_5132, nothing else changed | | | bench passes with run `access_sizes` (every size and offset at every register); mutants 26/30 and 19/20 | release 1.2's function and ID (ID[7:0] is the function revision) | release 1.2's function and ID | release 1.2's function and ID with the STATUS mend; the status run reads STATUS in every `clk_fabric` cycle | sign-off `bench`, `mutants`, `equiv`, `rtl` |
+| Metal-only change | 1.2: no cell added, removed, resized or moved; base layers, pins, outline, ports, clock tree, TopVia1 and TopMetal1 kept; only the patch's nets rerouted | | | 0, 0, 0, 0 cells; 32 nets rerouted of 32; 9 masks changed | | |  | sign-off `frozen`, `goals`; `make eco` wiring and mask checks |
+| Hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | committed, equal to the rebuilt ones, view check passes | the same; the LEF adds partial metal and cut areas per pin | committed in `eco/views`, equal to the rebuilt ones, view check passes | committed in `compact/views`, equal to the rebuilt ones, view check passes | committed in `lp/views`, equal to the rebuilt ones, view check passes | committed in `lp/views`, equal to the rebuilt ones, view check passes | sign-off `rebuilt`, view check |
 
 ## Closed and open
 
-Closed: release 1.4's low-power level (its synthesis wrapper with the gating plan, the committed list of ungated
+Closed: the STATUS mend (the AHB slave, the status run's cycle-by-cycle reads, the scan stage's hand-on of a
+reset flop to the last stripe, and the low-power level laid out again and signed off with it); release 1.4's low-power level (its synthesis wrapper with the gating plan, the committed list of ungated
 groups and the gating rule in `flow/tusk_eq_lp`, the clock stage with bank gates at the leaves, spare clock
 gates, the sizing-only second ECO round, the power-recovery stage, views, spare table, LEF comparison, sign-off
 configuration and review rows P-1 to P-5); release 1.3's compact derivative (its settings and make rules in `flow/tusk_eq_compact` and
@@ -108,7 +128,7 @@ configuration and review rows P-1 to P-5); release 1.3's compact derivative (its
 scan spare flip-flops with a chain-7 join test, sign-off configuration and review rows C-1 to C-6); release 1.2's metal-only change (patches in `eco/`, the spare patch, the ECO stage with its base
 fingerprint, wiring and mask checks, its own sign-off configuration, views and review rows E-1 to E-5); the
 specification, interface, design review (with the release 1.1 rows H-1 to H-5) and integration notes; the bit-exact model and its tests; the full RTL (frozen at d94272f); the self-checking testbench
-(coverage and mutant bars met, locked as released); the flow from synthesis to GDS with scan, the designed clock
+(coverage and mutant bars met; on 75dff08 lines 99.7%, branches 98.9%, mutants 26 of 30 and 19 of 20); the flow from synthesis to GDS with scan, the designed clock
 tree, spare-cell clusters, port antenna diodes, decap cells, routing and an ECO stage; every sign-off check, the
 release bars included; the project's own checks on the released layout (loop slack, floorplan, scan and spare
 targets, constraint check with the spares in, clock skew 0.333 ns slow over all 4,737 sinks, four-state check,
@@ -116,12 +136,18 @@ scan shift through all 8 chains, decap coverage, kit-revision margin, view check
 
 Open (each in `signoff/pending` with its figure, or below):
 
-- The level's `clk_core` skew is 0.753 ns at the slow corner over 4,637 sinks (release 1.2: 0.333 ns) and its
-  mean insertion 3.410 ns (2.923 ns), because the flops behind a bank gate arrive one gate and one buffer after
+- The derivative does not carry the STATUS mend. Laid out from the mended sources it passed sign-off's timing,
+  but the `tap_ready` port budget into the tap converter's fetch counter kept -0.039 ns on the kit's cells after
+  a sizing-only second ECO round and -0.058 ns after a third round (bar +0.05 ns), because the rounds' estimate
+  was up to 0.18 ns optimistic in its denser band (run record STATUS mend). Release 1.1's layout and release
+  1.2's metal-only change do not carry it either; all three are built at 0accd9a. ID reads 0x5445_5132 on the
+  mended level as on release 1.4's.
+- The mended level's `clk_core` skew is 0.746 ns at the slow corner over 4,637 sinks (release 1.2: 0.333 ns) and
+  its mean insertion 3.563 ns (2.923 ns), because the flops behind a bank gate arrive one gate and one buffer after
   their tree's leaves and the idle-gate trees are padded to a later target; no bar applies. Its spares are 2.7%
   of the logic and clock cells, above the plan's "about 2%", with release 1.1's 50-cluster grid.
-- The bank gates have 729 clones (822 gates), against the plan's 300 to 385, because the placer spreads a bank's
-  flops; a one-flop clone about breaks even in the engine. The kit-revision hold margin is +0.023 ns against
+- The bank gates have 721 clones (814 gates), against the plan's 300 to 385, because the placer spreads a bank's
+  flops; a one-flop clone about breaks even in the engine. The kit-revision hold margin is +0.027 ns against
   +0.02 ns.
 
 - The taps are not the joint least-squares solution of a pair's five input sequences. The cascaded sections
@@ -155,17 +181,17 @@ enable-rate simulation and the gating rule, the LEF comparison, the gate margin 
 them), `signoff` on the bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make
 eco-bench`, with the patches applied), release 1.1's flow, the derivative's and the low-power level's (with its
 own synthesis) through global placement side by side, each with its constraint, macro and supply checks and the
-floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On 7eb1ca8 (the
-release 1.4 declaration; later commits change only the README) it took 30 minutes (1,818 s) on the development
-machine with an empty `HOME`, on e30bf29 32 minutes (1,937 s), and on ddffa07 31 minutes (1,854 s) beside the
-level's record run; most of it is the bench, coverage and mutant builds.
+floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On 75dff08
+(later commits change only documents, views and `runs/`) it took 46 minutes (2,773 s) on the development machine
+with an empty `HOME`, pinned to CPUs 8 to 14 beside the level's sign-off run, and on 7eb1ca8 30 minutes (1,818 s);
+most of it is the bench, coverage and mutant builds.
 
 | Command | What it does |
 |---|---|---|
 | `make finish`, `make views` | the flow to the final database, netlist and GDS in `build/flow/final`; the abstract LEF, Liberty of both modes and corners, SPEF of both corners, netlist and hand-off SDC in `build/flow/views` |
 | `make views-update` | copies the built LEF, Liberty and SDC into `views/` and writes the pin and spare tables of the integration notes |
 | `make view-check` | reads the views back into a wrapper at the port budgets and compares the port slacks with the block's, at both corners |
-| `make signoff` | release 1.1: the views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on the finished layout (loop slack, floorplan and spares, clock skew and insertion, four-state, scan shift, constraint check with the spares in, decap report, kit-revision margin) and the view check; then release 1.2's change, its sign-off configuration and the same own checks on its layout with the rewiring self-test and the view check; beside that chain (on CPUs 0 to 5) the derivative's chain (CPUs 6 to 10) and the low-power level's (CPUs 11 to 14); at the end release 1.1's rebuilt GDS against its fingerprint; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the low-power level, pinned to CPUs 0 to 7: its synthesis, flow and views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on its layout (loop slack, floorplan and spares, clock skew and insertion, four-state on RTL and netlist, scan shift, constraint check in both modes, decap report, kit-revision margin, bank-gate enable margin, power by group), the LEF comparison and the view check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. At 0accd9a it also builds and signs off release 1.1, release 1.2's change and the derivative |
 | `make lp`, `make lp-signoff` | the low-power level's synthesis and flow to its final database, GDS and views in `build/lp`; its whole sign-off configuration, then the own checks on its layout (with the bank gates' enable margin and the power by group), the LEF comparison with release 1.1's abstract and the view check (part of `make signoff`) |
 | `make lp-views-update`, `make lp-gating-rule`, `make lp-lef-compare` | copies the level's views into `lp/views` and writes its spare table; writes the gating rule's lines of `flow/tusk_eq_lp/ungated.txt` again from the workload's enable rates and fails if they differ; compares the level's LEF with `views/tusk_eq.lef` |
 | `make compact`, `make compact-signoff` | the derivative's flow to its final database, GDS and views in `build/compact`; its whole sign-off configuration, then the own checks on its layout, the chain-7 join test and the view check (part of `make signoff`) |
@@ -184,10 +210,10 @@ level's record run; most of it is the bench, coverage and mutant builds.
 | Folder | Contents |
 |---|---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | hand-off LEF, Liberty and SDC of release 1.1, generated by `make views-update` |
-| `lp/` | release 1.4: the low-power level's make rules and its hand-off views (`lp/views`, generated by `make lp-views-update`); its settings, synthesis wrapper, list of ungated groups and stage scripts are in `flow/tusk_eq_lp` |
-| `compact/` | release 1.3: the derivative's make rules and its hand-off views (`compact/views`, generated by `make compact-views-update`); its settings and stage scripts are in `flow/tusk_eq_compact` |
-| `eco/` | release 1.2: RTL and testbench patches, design file, spare patch, ECO stage scripts, base fingerprint, and the hand-off views (`eco/views`, generated by `make eco-views-update`) |
+| `views/` | hand-off LEF, Liberty and SDC of release 1.1, generated by `make views-update` at 0accd9a |
+| `lp/` | the low-power level's make rules and its hand-off views with the STATUS mend (`lp/views`, generated by `make lp-views-update`); its settings, synthesis wrapper, list of ungated groups and stage scripts are in `flow/tusk_eq_lp` |
+| `compact/` | release 1.3: the derivative's make rules and its hand-off views (`compact/views`, release 1.3's); its settings and stage scripts are in `flow/tusk_eq_compact` |
+| `eco/` | release 1.2: RTL and testbench patches and design file, which the level's sources take; spare patch, ECO stage scripts, base fingerprint and the hand-off views (`eco/views`), which run and were built at 0accd9a |
 | `model/` | reference model, slot table, their tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit tests, vectors and own test inputs (`tests/cases`) |
