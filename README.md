@@ -194,10 +194,10 @@ most of it is the bench, coverage and mutant builds.
 | `make signoff` | the low-power level, pinned to CPUs 0 to 7: its synthesis, flow and views, the whole sign-off configuration (which compares the committed views with the built ones), then the own checks on its layout (loop slack, floorplan and spares, clock skew and insertion, four-state on RTL and netlist, scan shift, constraint check in both modes, decap report, kit-revision margin, bank-gate enable margin, power by group), the LEF comparison and the view check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. At 0accd9a it also builds and signs off release 1.1, release 1.2's change and the derivative |
 | `make lp`, `make lp-signoff` | the low-power level's synthesis and flow to its final database, GDS and views in `build/lp`; its whole sign-off configuration, then the own checks on its layout (with the bank gates' enable margin and the power by group), the LEF comparison with release 1.1's abstract and the view check (part of `make signoff`) |
 | `make lp-views-update`, `make lp-gating-rule`, `make lp-lef-compare` | copies the level's views into `lp/views` and writes its spare table; writes the gating rule's lines of `flow/tusk_eq_lp/ungated.txt` again from the workload's enable rates and fails if they differ; compares the level's LEF with `views/tusk_eq.lef` |
-| `make compact`, `make compact-signoff` | the derivative's flow to its final database, GDS and views in `build/compact`; its whole sign-off configuration, then the own checks on its layout, the chain-7 join test and the view check (part of `make signoff`) |
+| `make compact`, `make compact-signoff` | the derivative's flow to its final database, GDS and views in `build/compact`; its whole sign-off configuration, then the own checks on its layout, the chain-7 join test and the view check (part of `make signoff` at 0accd9a; on the current sources the derivative misses the kit-revision margin) |
 | `make compact-views-update`, `make compact-power-sources` | copies the derivative's views into `compact/views` and writes its pin and spare tables; writes its feed points from its own grid |
-| `make eco`, `make eco-views` | release 1.2 on release 1.1's final database: base fingerprint check, rewiring, routing of the patch's nets alone, splice, wiring and mask checks, in `build/eco` |
-| `make eco-bench`, `make eco-signoff` | `signoff` on the change's lock, design and bench; the change's whole sign-off configuration and the own checks on its layout (part of `make signoff`) |
+| `make eco`, `make eco-views` | release 1.2 on release 1.1's final database: base fingerprint check, rewiring, routing of the patch's nets alone, splice, wiring and mask checks, in `build/eco`; it runs at 0accd9a, since the current sources change release 1.1's netlist |
+| `make eco-bench`, `make eco-signoff` | `signoff` on the change's lock, design and bench; the change's whole sign-off configuration and the own checks on its layout (`make eco-bench` is part of CI; `make eco-signoff` is part of `make signoff` at 0accd9a) |
 | `python3 scripts/spare_cells.py nearest --def build/flow/final/tusk_eq.def --x X --y Y` | the nearest spares of each kind to a point, for a metal-only change |
 | `make model`, `make cases` | the model's tests; the bench vectors in `tests/cases` from the model |
 | `make bench`, `make mutants`, `make coverage` | `signoff` on the testbench |
