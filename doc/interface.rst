@@ -245,6 +245,7 @@ as an error below has no effect, and the read data of a read that gets ERROR is 
      - Block identifier. [7:0] is the revision of the block's function: 0x31 in release 1.1 (ID
        0x5445_5131), 0x32 from release 1.2 on. Both layouts of release 1.2's function (``tusk_eq`` of release
        1.2 and ``tusk_eq_compact`` of release 1.3) read 0x5445_5132, so the chip's own ID tells them apart.
+       The STATUS mend kept 0x32, so ID does not tell the mended function from release 1.2's.
    * - others
      - 
      - read 0, writes ignored

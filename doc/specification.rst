@@ -40,7 +40,7 @@ planned size becomes about 33,000 cells.
      - 53,865
      - 7,124
      - 6
-     - 34,280
+     - 34,295
 
 Units
 -----
@@ -700,7 +700,7 @@ not switch, and the charge that the grid brings in during the cycle.
 Accuracy
 --------
 
-The model's test solves 40 synthetic windows (intersymbol interference, near-end crosstalk and noise, 160 pair
+The model's test solves 4 synthetic windows (intersymbol interference, near-end crosstalk and noise, 16 pair
 solutions) for each k and compares the taps, in tap units (tap / 2^13), with a double-precision solution of
 the same cascaded sections and with an exponentially weighted batch solution of the full joint regressor.
 
@@ -712,29 +712,29 @@ the same cascaded sections and with an exponentially weighted batch solution of 
      - Limit in the test
      - Largest difference from the joint solution
    * - 3
-     - 0.082
+     - 0.046
      - 0.10
-     - 0.51
+     - 0.38
    * - 4
-     - 0.032
+     - 0.023
      - 0.04
-     - 0.27
+     - 0.21
    * - 5
-     - 0.020
+     - 0.015
      - 0.025
-     - 0.22
+     - 0.18
    * - 6
-     - 0.015
+     - 0.011
      - 0.02
-     - 0.17
+     - 0.14
    * - 7
-     - 0.012
+     - 0.008
      - 0.015
-     - 0.13
+     - 0.10
 
 On these windows the fixed-point model differs from a double-precision copy of the same lattice and step-up by
-at most 0.011. Other channel windows reach 0.066 at k = 3. The largest joint-solution taps on these channels
-are 0.29 to 0.51, so the joint difference is of the size of the taps themselves for small k. Solvers that aim
+at most 0.006. Other channel windows reach 0.066 at k = 3. The largest joint-solution taps on these channels
+are 0.28 to 0.38, so the joint difference is of the size of the taps themselves for small k. Solvers that aim
 at the joint solution are judged in section Joint tap solution.
 
 Joint tap solution

@@ -11,9 +11,9 @@ TAP_ONE = float(1 << 13)
 FACTORS = range(3, 8)
 CHANNEL_SEEDS = range(1000, 1004)
 
-# largest tap difference in tap units (Q3.13 tap / 2^13) over 40 channel windows, 160 pairs per k:
-#   cascaded sections  0.082  0.032  0.020  0.015  0.012   (k = 3 .. 7)
-#   joint regressor    0.509  0.267  0.216  0.167  0.127
+# largest tap difference in tap units (Q3.13 tap / 2^13) over 4 channel windows, 16 pairs per k:
+#   cascaded sections  0.046  0.023  0.015  0.011  0.008   (k = 3 .. 7)
+#   joint regressor    0.382  0.207  0.184  0.144  0.105
 CASCADE_TOLERANCE = {3: 0.10, 4: 0.04, 5: 0.025, 6: 0.02, 7: 0.015}
 JOINT_DIFFERENCE = {3: 0.60, 4: 0.30, 5: 0.25, 6: 0.20, 7: 0.15}
 
