@@ -368,3 +368,13 @@ figure that the stage does not produce.
      - 0
      - 0.601
      - STATUS mend
+   * - STATUS mend, level, clean-checkout make signoff with --record
+     - 3b9c0e3
+     - every stage from an empty build folder; sign-off with --record (PASS, 30 passed, 28.15 mW), own checks (all pass); DEF and netlist byte-equal to 75dff08's, GDS equal on all 34 layers
+     - +0.285
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 0.601
+     - STATUS mend

@@ -13,8 +13,9 @@ edge as their data and were left as they are. Release 1.2's patch changes other 
 moved.
 
 This record covers the runs of that change: the testbench, the low-power level laid out again, and the
-derivative, which was laid out again and not taken. All runs are in a clone of the repository whose build
-folder started empty at 73f6904 and that was brought forward to each later commit.
+derivative, which was laid out again and not taken. The development runs are in a clone of the repository
+whose build folder started empty at 73f6904 and that was brought forward to each later commit; the level's
+sign-off run is from a clean checkout with an empty build folder (Sign-off).
 
 Testbench
 ---------
@@ -144,9 +145,10 @@ mends the register paths.
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran in the clone at 75dff08, pinned to CPUs 0 to 7 beside a CI run on
-CPUs 8 to 14. Its flow stages had been built at 73f6904 and d2bf5ff with the same inputs, so it reran only the
-sign-off and the own checks::
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of 3b9c0e3 with its build folder linked to an
+empty folder, pinned to CPUs 0 to 7 beside a CI run on CPUs 8 to 14. Every stage ran from nothing: both
+syntheses, the level's flow from floorplan to views (route 1,312 s, second ECO round 647 s), the sign-off run and
+the own checks; 2 h 44 min wall clock, ``make`` exit status 0::
 
     SIGNOFF PASS tusk_eq_lp: 30 passed; not applicable: frozen, levels, faults, record
     loop_slack: pass
@@ -156,16 +158,61 @@ sign-off and the own checks::
     decap share of the free area 0.816 (at least 0.500)
     lef_compare: PASS, no differences
 
-The four-state runs on the RTL and the final netlist, the scan shift through all eight chains, the constraint
-check in both modes, the power by group and the view check in both modes passed as well. The level's figures
-went into ``runs/signoff.csv``. The views, the spare table and the picture were written from the same build and
-are committed (21c058f). CI (``.ci/run`` with an empty ``HOME``) passed on 75dff08 in 2,773 s beside the
-sign-off run; later commits change documents, views and ``runs/`` only.
+The four-state runs on the RTL and the final netlist (XCHECK PASS), the scan shift through all eight chains, the
+constraint and supply check in both modes, the power by group and the view check in both modes passed as well.
+Sign-off's ``rebuilt`` check found the committed ``lp/views`` equal to the rebuilt views.
+
+The run before it, at 75dff08 in the clone brought forward from 73f6904, reran only the sign-off and the own
+checks on flow stages built at 73f6904 and d2bf5ff. The clean build reproduces that build: the synthesised
+netlist, the routed and power-recovered databases, the final DEF and netlist are byte-equal, the final GDS
+matches it on all 34 layers (``scripts/gds_fingerprint.py`` write on the earlier GDS, check on the new one), and
+``--record`` wrote the same 16 figures to ``runs/signoff.csv`` (no difference in the file).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Brought forward (75dff08)
+     - Clean checkout (3b9c0e3)
+   * - sign-off setup and hold
+     - +0.285 and +0.049 ns
+     - +0.285 and +0.049 ns
+   * - power on the workload
+     - 28.155 mW
+     - 28.155 mW
+   * - divider loops, slow and fast
+     - +0.178 and +4.283 ns
+     - +0.178 and +4.283 ns
+   * - kit-revision margin, setup and hold
+     - +0.113 and +0.027 ns
+     - +0.113 and +0.027 ns
+   * - bank-gate enables on the kit's cells, setup and hold
+     - +0.410 and +0.199 ns
+     - +0.410 and +0.199 ns
+   * - ``clk_core`` skew and mean insertion, slow corner
+     - 0.746 and 3.563 ns
+     - 0.746 and 3.563 ns
+   * - decap share of the free area
+     - 81.6%
+     - 81.6%
+   * - synthesised and placed cells, utilization
+     - 36,126, 43,304, 0.601
+     - 36,126, 43,304, 0.601
+   * - window, bench cycles
+     - 67,061
+     - 67,061
+
+The views, the spare table and the picture committed at 21c058f were written from the earlier build; after the
+run, ``make lp-views-update`` in the clean checkout left no difference in the tree, and ``make lp-picture``
+drew a byte-equal picture. CI (``.ci/run``
+with an empty ``HOME``) passed on 3b9c0e3 in 3,700 s beside the sign-off run. Later commits change documents and
+``runs/`` only.
 
 Not done
 --------
 
 - The derivative, release 1.1's layout and release 1.2's metal-only change do not carry the mend (above).
 - ID still reads 0x5445_5132, so firmware cannot tell the mended level from release 1.4's by ID.
-- No ``--release`` run of the level after the record, and no single ``make signoff`` from an empty build folder
-  at the final commit: the run above reused stages built at 73f6904 and d2bf5ff.
+- No ``--release`` run of the level.
+- The clean-checkout run is at 3b9c0e3; the commit that records it changes only documents and ``runs/``, and
+  ``make signoff`` was not run again on it.

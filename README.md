@@ -28,21 +28,21 @@ run's GDS: the same floorplan scheme on a band 60 um shorter. It does not carry 
 The routed low-power level with the STATUS mend (2646 x 662 um), drawn by `make lp-picture` from the GDS of
 the run in run record STATUS mend: release 1.1's floorplan with a less crowded band.
 
-**The STATUS mend, commit 75dff08, is signed off on the low-power level.** STATUS now shows a new status word's
-PENDING, BUSY and VALID in the same `clk_fabric` cycle as its fields; before, the answer to a START read once
-with PENDING and BUSY still 1, and the first word after `ahb_hresetn` once with VALID 0. The testbench's status
-run reads STATUS in every `clk_fabric` cycle across both cases and a whole window, and fails on the old RTL. The
-mend is in the sources, so only a layout built from them carries it, and `make signoff` builds one: the
-low-power level `tusk_eq_lp`, laid out again, with its views in `lp/views` (release 1.4's are at 0accd9a).
-Release 1.1's layout, release 1.2's metal-only change (its scripts stay in `eco/`, outside `make signoff` and
-CI) and release 1.3's derivative do not carry it; commit 0accd9a builds them, and `views/`, `eco/views` and
+**The STATUS mend is signed off on the low-power level, by a clean-checkout `make signoff` of 3b9c0e3.** STATUS now
+shows a new status word's PENDING, BUSY and VALID in the same `clk_fabric` cycle as its fields; before, the answer
+to a START read once with PENDING and BUSY still 1, and the first word after `ahb_hresetn` once with VALID 0. The
+testbench's status run reads STATUS in every `clk_fabric` cycle across both cases and a whole window, and fails on
+the old RTL. The mend is in the sources, so only a layout built from them carries it, and `make signoff` builds
+one: the low-power level `tusk_eq_lp`, laid out again, with its views in `lp/views` (release 1.4's are at 0accd9a).
+Release 1.1's layout, release 1.2's metal-only change (its scripts stay in `eco/`, outside `make signoff` and CI)
+and release 1.3's derivative do not carry it; commit 0accd9a builds them, and `views/`, `eco/views` and
 `compact/views` hold their views. The derivative laid out from the mended sources missed the kit-revision margin
-and was not taken (Closed and open). In a clone whose build folder started empty at 73f6904 and was brought forward to
-75dff08 (a stage reruns only where its inputs changed), `make signoff SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS
-tusk_eq_lp: 30 passed; not applicable: frozen, levels, faults, record`, every own check passed (loop slack,
-floorplan, clock report, four-state on RTL and netlist, scan shift, constraint check in both modes, decap
-report, kit-revision margin, bank-gate enable margin, power by group, LEF comparison, view check) and `make`
-exited with status 0. The level draws 28.15 mW on the workload (run record STATUS mend).
+and was not taken (Closed and open). From a clean checkout of 3b9c0e3 with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` ran every stage and ended `SIGNOFF PASS tusk_eq_lp: 30 passed; not applicable: frozen,
+levels, faults, record`, every own check passed (loop slack, floorplan, clock report, four-state on RTL and
+netlist, scan shift, constraint check in both modes, decap report, kit-revision margin, bank-gate enable margin,
+power by group, LEF comparison, view check) and `make` exited with status 0. The level draws 28.15 mW on the
+workload (run record STATUS mend).
 
 **Release 1.4 is commit 0accd9a, signed off.** It adds a fourth layout, the low-power level `tusk_eq_lp`:
 release 1.2's function on release 1.1's outline, pins and grid (its abstract equals `views/tusk_eq.lef` apart
@@ -96,9 +96,9 @@ the release 1.2 figures from the clean-checkout `make signoff` of 5d7d9b3 (run r
 release 1.3 figures from the derivative's record run, which the clean-checkout `make signoff` of d59ef37
 repeated (run record Release 1.3), and the release 1.4 figures from the level's record run in the development
 build, which the clean-checkout `make signoff` of 0accd9a repeated (run record Release 1.4), and the STATUS mend
-figures from the level's `make signoff` at 75dff08 and its own checks (run record STATUS mend).
+figures from the level's clean-checkout `make signoff` of 3b9c0e3 and its own checks (run record STATUS mend).
 
-| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (0accd9a) | STATUS mend `tusk_eq_lp` (75dff08) | Run |
+| Target | Specification | Release 1.0 (31a3f57) | Release 1.1 (e680d45) | Release 1.2 (5d7d9b3) | Release 1.3 `tusk_eq_compact` (d59ef37) | Release 1.4 `tusk_eq_lp` (0accd9a) | STATUS mend `tusk_eq_lp` (3b9c0e3) | Run |
 |---|---|---|---|---|---|---|---|---|
 | `clk_core` setup | 7.14 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; 1.1: no worse than 1.0 | +0.229 ns | +0.233 ns | +0.233 ns | +0.303 ns | +0.252 ns | +0.285 ns | sign-off |
 | Hold | 0.05 ns uncertainty, slow and fast corners; 1.1: at least +0.03 ns | +0.025 ns | +0.063 ns | +0.063 ns | +0.060 ns (1.3: at least +0.03 ns, locked goal) | +0.044 ns (1.4: at least +0.03 ns, locked goal) | +0.049 ns | sign-off |
@@ -120,7 +120,8 @@ figures from the level's `make signoff` at 75dff08 and its own checks (run recor
 ## Closed and open
 
 Closed: the STATUS mend (the AHB slave, the status run's cycle-by-cycle reads, the scan stage's hand-on of a
-reset flop to the last stripe, and the low-power level laid out again and signed off with it); release 1.4's low-power level (its synthesis wrapper with the gating plan, the committed list of ungated
+reset flop to the last stripe, and the low-power level laid out again and signed off with it by the
+clean-checkout `make signoff` of 3b9c0e3); release 1.4's low-power level (its synthesis wrapper with the gating plan, the committed list of ungated
 groups and the gating rule in `flow/tusk_eq_lp`, the clock stage with bank gates at the leaves, spare clock
 gates, the sizing-only second ECO round, the power-recovery stage, views, spare table, LEF comparison, sign-off
 configuration and review rows P-1 to P-5); release 1.3's compact derivative (its settings and make rules in `flow/tusk_eq_compact` and
@@ -128,7 +129,7 @@ configuration and review rows P-1 to P-5); release 1.3's compact derivative (its
 scan spare flip-flops with a chain-7 join test, sign-off configuration and review rows C-1 to C-6); release 1.2's metal-only change (patches in `eco/`, the spare patch, the ECO stage with its base
 fingerprint, wiring and mask checks, its own sign-off configuration, views and review rows E-1 to E-5); the
 specification, interface, design review (with the release 1.1 rows H-1 to H-5) and integration notes; the bit-exact model and its tests; the full RTL (frozen at d94272f); the self-checking testbench
-(coverage and mutant bars met; on 75dff08 lines 99.7%, branches 98.9%, mutants 26 of 30 and 19 of 20); the flow from synthesis to GDS with scan, the designed clock
+(coverage and mutant bars met; on 3b9c0e3 lines 99.7%, branches 98.9%, mutants 26 of 30 and 19 of 20); the flow from synthesis to GDS with scan, the designed clock
 tree, spare-cell clusters, port antenna diodes, decap cells, routing and an ECO stage; every sign-off check, the
 release bars included; the project's own checks on the released layout (loop slack, floorplan, scan and spare
 targets, constraint check with the spares in, clock skew 0.333 ns slow over all 4,737 sinks, four-state check,
@@ -141,7 +142,7 @@ Open (each in `signoff/pending` with its figure, or below):
   a sizing-only second ECO round and -0.058 ns after a third round (bar +0.05 ns), because the rounds' estimate
   was up to 0.18 ns optimistic in its denser band (run record STATUS mend). Release 1.1's layout and release
   1.2's metal-only change do not carry it either; all three are built at 0accd9a. ID reads 0x5445_5132 on the
-  mended level as on release 1.4's.
+  mended level as on release 1.4's. No `--release` run of the mended level was made.
 - The mended level's `clk_core` skew is 0.746 ns at the slow corner over 4,637 sinks (release 1.2: 0.333 ns) and
   its mean insertion 3.563 ns (2.923 ns), because the flops behind a bank gate arrive one gate and one buffer after
   their tree's leaves and the idle-gate trees are padded to a later target; no bar applies. Its spares are 2.7%
@@ -181,9 +182,9 @@ enable-rate simulation and the gating rule, the LEF comparison, the gate margin 
 them), `signoff` on the bench, coverage and mutants, `signoff` on the change's lock, design and bench (`make
 eco-bench`, with the patches applied), release 1.1's flow, the derivative's and the low-power level's (with its
 own synthesis) through global placement side by side, each with its constraint, macro and supply checks and the
-floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On 75dff08
-(later commits change only documents, views and `runs/`) it took 46 minutes (2,773 s) on the development machine
-with an empty `HOME`, pinned to CPUs 8 to 14 beside the level's sign-off run, and on 7eb1ca8 30 minutes (1,818 s);
+floorplan, scan and spare-reservation check, and `signoff --early` on the three placed databases. On 3b9c0e3
+(later commits change only documents and `runs/`) it took 62 minutes (3,700 s) on the development machine with an
+empty `HOME`, pinned to CPUs 8 to 14 beside the level's clean-checkout sign-off run, and on 7eb1ca8 30 minutes (1,818 s);
 most of it is the bench, coverage and mutant builds.
 
 | Command | What it does |
